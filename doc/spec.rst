@@ -1,0 +1,553 @@
+Hyannis-CUP specification
+=========================
+
+Hyannis-CUP converts a 4:2:0 video stripe into 4:4:4 at two pixels a cycle.
+The chroma of every output pixel is interpolated along the local edge
+direction, which is found from the luma structure tensor, and luma
+high-frequency detail is added to it with a programmable gain. The block runs
+on one core clock of 1.125 GHz and owns one vertical stripe of up to 4,096
+luma columns. It is hardened flat (``hyannis_cup``) in ASAP7 with eight SRAM
+macros. Ports and programmable fields are listed in the interface
+specification; this document defines the function, the pipeline, the clocks
+and resets, and the floorplan.
+
+Every arithmetic rule below is bit-exact. The reference model implements
+this document and nothing else, and the testbench compares every output bit
+with it.
+
+Notation
+--------
+
+``floor(x)`` rounds toward minus infinity, and ``a >>> k`` is
+``floor(a / 2**k)`` for signed ``a``. ``clamp(x, lo, hi)`` is
+``min(max(x, lo), hi)``. Round half up means ``floor(x + 1/2)``.
+``N`` is ``NUM_DIRECTIONS`` (package ``cup_pkg``), legal from 6 to 12.
+``W`` and ``H`` are the frame width in luma columns and the height in luma
+rows, taken from the configuration that applies to the frame.
+
+Video format
+------------
+
+The input carries two 10-bit luma samples per beat (columns 2n and 2n + 1)
+and one Cb/Cr pair (chroma column n). Chroma is present on even luma rows
+only (row 0 carries chroma) and is ignored on odd rows. Chroma column m is
+co-sited horizontally with luma column 2m. Chroma row q lies vertically
+between luma rows 2q and 2q + 1. ``vin_sof`` marks the first beat of a frame
+and ``vin_eol`` the last beat of each line.
+
+The output carries two 30-bit pixels {Cr, Cb, Y} per beat, pixel 0 at the
+even column 2n and pixel 1 at 2n + 1. Y is the input luma sample at that
+place, unchanged. ``vout_sof`` marks the first beat of an output frame and
+``vout_eol`` the last beat of each output line. Every output frame has
+exactly the configured size, W / 2 beats a line and H lines.
+
+Frame geometry
+~~~~~~~~~~~~~~
+
+W is a multiple of 4 from 8 to 4,096 and H is even from 8 to 8,192. The
+configuration holds ``width_words`` (W / 4 - 1) and ``height_pairs``
+(H / 2 - 1). A ``width_words`` of 0 is taken as 1 (W = 8) and a
+``height_pairs`` below 3 as 3 (H = 8). The shortest line, 8 columns, is set
+by the line buffer schedule (section Line buffer). The shortest frame,
+8 by 8, lasts 32 beats, which is longer than the pipeline from the input
+unit to the lanes, so a frame's settings always reach its last unit before
+the next frame replaces them (section Configuration transfer).
+
+Frame and line rules
+--------------------
+
+The input unit builds every frame at its configured size from the beats it
+accepts. The rules below decide the content of the frame, and therefore the
+output. How much time they take is stated in section Frame boundaries.
+
+1. Outside a frame (after reset and after the last beat of a frame), a beat
+   without ``vin_sof`` is dropped and sets status bit ``missing_sof``. A beat
+   with ``vin_sof`` starts a frame. The configuration that applies to the new
+   frame is fixed at that beat (section Configuration transfer).
+2. Inside a frame, beats fill positions in raster order, beat b of row y
+   (b from 0 to W / 2 - 1).
+3. A beat with ``vin_eol`` at b < W / 2 - 1 ends the line early. The rest of
+   the line is padded with copies of that beat (both luma samples and the
+   chroma pair), and status bit ``short_line`` is set.
+4. A beat at b = W / 2 - 1 without ``vin_eol`` is kept as the last beat of
+   the line. The beats that follow are dropped up to and including the next
+   beat with ``vin_eol``, and status bit ``long_line`` is set. A beat with
+   ``vin_sof`` ends the dropping and is handled by rule 5 or rule 1.
+5. A beat with ``vin_sof`` inside a frame is an early start of frame and sets
+   status bit ``early_sof``. It is held and not yet consumed. The current
+   line is padded as in rule 3 (if b > 0), and every remaining row of the
+   frame repeats the last complete row: its luma is the luma of the last row,
+   and on a chroma row its chroma is that of the last chroma row. The held
+   beat then starts the next frame by rule 1.
+6. After the last beat of row H - 1 the frame is complete.
+
+Status bits are sticky. They are cleared by a core reset and when the core
+takes a new configuration (section Configuration transfer).
+
+Edge rules
+~~~~~~~~~~
+
+Samples outside the frame are replicated from the nearest edge. For an
+output row Y, a luma row index is clamped to [0, H - 1] and a chroma row
+index to [0, H / 2 - 1] of the frame of Y. Luma columns are clamped to
+[0, W - 1] and chroma columns to [0, W / 2 - 1]. The clamping always uses
+the geometry of the frame that the output row belongs to, so the first rows
+of the next frame never reach the last rows of the previous one.
+
+Processing of one output pixel
+------------------------------
+
+The steps below define output pixel (X, Y) of a frame with luma P[row][col]
+and chroma Cb[q][m], Cr[q][m], after the frame rules. The pair index is
+n = X >> 1 and the lane is X & 1. All indices are clamped as in Edge rules.
+
+Gradients
+~~~~~~~~~
+
+A gradient site (s, c) is the Sobel pair at luma row s and column c::
+
+    gx = (P[s-1][c+1] + 2 P[s][c+1] + P[s+1][c+1])
+       - (P[s-1][c-1] + 2 P[s][c-1] + P[s+1][c-1])
+    gy = (P[s+1][c-1] + 2 P[s+1][c] + P[s+1][c+1])
+       - (P[s-1][c-1] + 2 P[s-1][c] + P[s-1][c+1])
+
+gx and gy lie in [-4092, 4092] (13 bits signed). Each is reduced to 8 bits::
+
+    ax = clamp(gx >>> 5, -127, 127)
+    ay = clamp(gy >>> 5, -127, 127)
+
+and the products are truncated to 8 bits::
+
+    pxx = (ax * ax) >> 7          0 to 126
+    pyy = (ay * ay) >> 7          0 to 126
+    pxy = (ax * ay) >>> 7         -127 to 126
+
+Structure tensor
+~~~~~~~~~~~~~~~~
+
+For pixel (X, Y) the tensor sums the products of the nine sites at rows
+Y - 1, Y, Y + 1 and columns ``clamp(X + d, 1, W - 2)`` for d = -1, 0, 1::
+
+    Sxx = sum pxx    0 to 1134
+    Syy = sum pyy    0 to 1134
+    Sxy = sum pxy    -1143 to 1134
+
+Site rows are not clamped beyond the clamping of P itself. Site columns are
+clamped to [1, W - 2], so the first pair of a line uses only sites 1 and 2,
+and the last pair only sites W - 3 and W - 2. This lets the tensor form six
+new sites a cycle (two columns of three rows) with no site taken from another
+line.
+
+Direction classifier
+~~~~~~~~~~~~~~~~~~~~
+
+The doubled-angle vector of the tensor is u = Sxx - Syy (12 bits signed) and
+v = 2 Sxy (13 bits signed). Its angle is twice the angle of the dominant
+gradient. The classifier compares it with N fixed boundary directions at
+angles (k + 1/2) 360 / N degrees, k = 0 to N - 1. Each boundary has constants
+C_k and S_k, the cosine and sine of its angle times 64, rounded to the
+nearest integer (halves away from zero). The test bits are::
+
+    t_k = (C_k * v - S_k * u) > 0
+
+The direction class j is the lowest j in 0 to N - 1 for which
+t_{(j-1) mod N} = 1 and t_j = 0. If there is none (u = v = 0), j = 0.
+Class j holds doubled angles around j 360 / N degrees, so the gradient lies
+near j 180 / N degrees and the edge runs at 90 + j 180 / N degrees, measured
+from the positive column axis toward increasing rows. Class 0 is a vertical
+edge.
+
+Coherence level
+~~~~~~~~~~~~~~~
+
+The magnitude of (u, v) is estimated as
+``m = max(|u|, |v|) + (min(|u|, |v|) >> 1)`` and the tensor trace is
+``s = Sxx + Syy``. The coherence level is
+
+    q = [64 m > T_0 s] + [64 m > T_1 s] + [64 m > T_2 s]
+
+with the thresholds T_i (``coh_threshold``, 7 bits unsigned, in 1/64 steps)
+from the configuration. q runs from 0 (flat or isotropic) to 3 (one clear
+edge).
+
+Tap file content
+~~~~~~~~~~~~~~~~
+
+For output row Y the chroma interpolation uses four chroma rows, the file
+rows f = 0 to 3. With Y = 2r (even) they are chroma rows r - 2, r - 1, r,
+r + 1. With Y = 2r + 1 (odd) they are r - 1, r, r + 1, r + 1: the row r + 2
+has not arrived, so the newest row is repeated. Each chroma row index is
+clamped to [0, H / 2 - 1].
+
+Every file entry (f, m) holds Cb, Cr and a co-sited low-pass luma L. L is
+computed from the window rows of the output row, not from the chroma row's
+own luma rows, because the line buffer word has no room for stored low-pass
+luma. With the horizontal sum ``h(row, m) = P[row][2m-1] + 2 P[row][2m] +
+P[row][2m+1]`` (columns clamped)::
+
+    single row:  L = (h(a, m) + 2) >> 2
+    two rows:    L = (h(a, m) + h(b, m) + 4) >> 3
+
+=========  ==================  ===================
+file row   Y even              Y odd
+=========  ==================  ===================
+0          single, a = Y - 2   single, a = Y - 2
+1          a = Y - 2, b = Y - 1  a = Y - 1, b = Y
+2          a = Y, b = Y + 1     a = Y + 1, b = Y + 2
+3          single, a = Y + 2   as file row 2
+=========  ==================  ===================
+
+Row indices are clamped to [0, H - 1]. For the two inner rows this is the
+exact co-sited average. For the outer rows the nearest window row stands in.
+
+Steered filter
+~~~~~~~~~~~~~~
+
+Each lane reads one tap from each file row. The tap of file row f lies in
+chroma column n + e_f, where e_f is the column offset of the direction line
+through the pixel::
+
+    e_f = clamp(floor(x0 + (f - y0) * slope_j + 1/2), L_N, R_N)
+
+with x0 = 0 for lane 0 and 1/2 for lane 1, y0 = 7/4 for even Y and 5/4 for
+odd Y (the pixel's place among the file rows), and slope_j = -tan(j 180 / N
+degrees). For j 180 / N = 90 degrees the slope is infinite, and e_f = L_N
+for f < y0 and R_N for f > y0. The file spans the columns L_N = -floor((N -
+1) / 2) to R_N = L_N + N - 1 around n (-3 to 4 for N = 8). The offsets are
+precomputed for every N by scripts/gen_tables.py, which writes the table
+package of the RTL. At a line edge the offset is clamped again to the line::
+
+    e'_f = clamp(e_f, -n, W / 2 - 1 - n)
+
+The four taps take the vertical weights of the pixel's phase, in 1/64 steps:
+
+===========  =========================
+row parity   weights w_0, w_1, w_2, w_3
+===========  =========================
+even Y       -2, 15, 55, -4
+odd Y        -4, 55, 15, -2
+===========  =========================
+
+For every channel c of Cb, Cr and L::
+
+    steered_c = sum_f w_f * F_c[f][n + e'_f]                   scale 64
+
+For N = 8 the offsets e_f (file rows 0 to 3) are:
+
+=====  =========================  =========================  =========================  =========================
+class  lane 0, even Y              lane 0, odd Y              lane 1, even Y              lane 1, odd Y
+=====  =========================  =========================  =========================  =========================
+0      0, 0, 0, 0                 0, 0, 0, 0                 1, 1, 1, 1                 1, 1, 1, 1
+1      1, 0, 0, -1                1, 0, 0, -1                1, 1, 0, 0                 1, 1, 0, 0
+2      2, 1, 0, -1                1, 0, -1, -2               2, 1, 0, -1                2, 1, 0, -1
+3      4, 2, -1, -3               3, 1, -2, -3               4, 2, 0, -3                4, 1, -1, -3
+4      -3, -3, 4, 4               -3, -3, 4, 4               -3, -3, 4, 4               -3, -3, 4, 4
+5      -3, -2, 1, 3               -3, -1, 2, 4               -3, -1, 1, 4               -3, 0, 2, 4
+6      -2, -1, 0, 1               -1, 0, 1, 2                -1, 0, 1, 2                -1, 0, 1, 2
+7      -1, 0, 0, 1                -1, 0, 0, 1                0, 0, 1, 1                 0, 0, 1, 1
+=====  =========================  =========================  =========================  =========================
+
+Isotropic filter
+~~~~~~~~~~~~~~~~
+
+The isotropic result is the vertical filter at the pixel's column. Lane 0
+is co-sited, and lane 1 averages columns n and n + 1 (n + 1 clamped to the
+line)::
+
+    lane 0: iso_c = 2 * sum_f w_f * F_c[f][n]                       scale 128
+    lane 1: iso_c = sum_f w_f * (F_c[f][n] + F_c[f][min(n + 1, W/2 - 1)])  scale 128
+
+Blend, detail and rounding
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The blend weight b is ``blend_weight[q]`` from the configuration (7 bits,
+values above 64 taken as 64). The mode field overrides it: mode 1 sets
+b = 0 (isotropic only) and mode 2 sets b = 64 (steered only). For each
+channel::
+
+    mix_c = b * 2 * steered_c + (64 - b) * iso_c                   scale 8192
+
+The low-pass luma at the pixel and the detail are::
+
+    lowpass = (mix_L + 4096) >>> 13
+    d = Y - lowpass                        Y is P[Y][X]
+
+Coring with threshold T = ``coring[q]`` (8 bits) gives::
+
+    d' = d - T  if d > T
+    d' = d + T  if d < -T
+    d' = 0      otherwise
+
+The gains ``gain_cb[q]`` and ``gain_cr[q]`` are signed 8-bit values in 1/64
+steps. Mode 3 sets both to 0. The outputs round half up and clip::
+
+    Cb_out = clamp((mix_Cb + 128 * gain_cb[q] * d' + 4096) >>> 13, 0, 1023)
+    Cr_out = clamp((mix_Cr + 128 * gain_cr[q] * d' + 4096) >>> 13, 0, 1023)
+
+Widths: ``steered_c`` fits 18 bits signed, ``iso_c`` 19 bits, ``mix_c``
+26 bits, ``d`` 11 bits and the detail term 26 bits, so every sum fits 28
+bits signed.
+
+Pipeline
+--------
+
+The block is one pipeline that advances on a single registered signal,
+``advance``. In a cycle with ``advance`` high every stage takes the next
+beat, and in a cycle with it low every stage holds. ``advance`` is computed
+from the registered occupancy of the input and output skid buffers: it is
+high when the input unit has a beat to issue (an accepted beat, a padding or
+repeated beat, or a run-out beat) and the output skid buffer has room for
+every pixel that can still arrive. There are no bubbles at line or frame
+boundaries.
+
+Stage clocks are gated by ``advance``. Every stage clock gate is an ICG whose
+test enable is ``scan_en``, and its enable is ``advance`` or the domain's
+synchronized reset, so that a synchronous reset reaches every register even
+while the pipeline is stalled.
+
+The input unit issues one internal beat per ``advance`` cycle, carrying the
+two luma samples, the chroma pair, and tags: row y and beat b in the frame,
+the clamp state of the output row y - 2, first and last beat of the line,
+whether the beat produces output, the start-of-frame marker and whether the
+beat is a repeated row. A frame's output row Y leaves while its input row
+Y + 2 is issued. Beats of input rows 0 and 1 of a frame produce the last two
+output rows of the previous frame if that frame is still open, and no output
+otherwise.
+
+==========  ==========================  ===========================================
+unit        module                      work in the pipeline
+==========  ==========================  ===========================================
+input       ``cup_input``               skid buffer, frame rules, beat tags
+line buffer ``cup_linebuf``             read, capture, merge and write-back
+window      ``cup_window``              5 x 6 luma window, file column, edge muxes
+tensor      ``cup_tensor``              six sites, products, 3 x 3 sums
+classifier  ``cup_classifier``          boundary tests, class, coherence level
+tap file    ``cup_tapfile``             shift register, direction registers, ports
+lanes       ``cup_lane``                steered and isotropic sums, blend, detail
+output      ``cup_output``              skid buffer, ``vout_*`` registers
+==========  ==========================  ===========================================
+
+The cycle of each stage is listed with the RTL at RTL freeze.
+
+Frame boundaries
+~~~~~~~~~~~~~~~~
+
+When the first beat of the next frame is at the head of the input skid
+buffer by the ``advance`` cycle after the last beat of a frame, and the new
+frame has the same width, the next frame follows directly: its rows 0 and 1
+enter while the old frame's last two output rows leave. Otherwise the old
+frame runs out on its own: the input unit issues two rows of run-out beats
+and then flush beats until the old frame's last pixel has left the
+pipeline, with ``vin_ready`` low. The start-of-frame beat is held meanwhile.
+Run-out and flush beats are written to the line buffer like any other beat;
+their rows are never used, because the next frame's first rows are clamped.
+A frame whose width differs from the previous one therefore never overlaps
+it, and every frame leaves at its own size.
+
+Sustained throughput is one beat (two pixels) per cycle while frames follow
+directly: 2.25 Gpixel/s at 1.125 GHz, against the 2.12 Gpixel/s of an 8K
+stripe at 120 Hz.
+
+Line buffer
+-----------
+
+The line buffer holds 1,024 words of 288 bits in four banks. Bank i is one
+``fakeram7_256x256`` and one ``fakeram7_256x32`` side by side in the word,
+behind the wrappers ``cup_sram_256x256`` and ``cup_sram_256x32``. The word
+address k is the luma column divided by 4, and the bank is ``k[9:8]``.
+
+Word layout
+~~~~~~~~~~~
+
+A word holds four luma columns of the four stored luma rows (slot 0 is row
+y - 1, slot 3 is row y - 4) and two chroma columns of the three stored
+chroma rows (slot 0 is the newest).
+
+=============  ================================  ===========================================
+macro          bits                              content
+=============  ================================  ===========================================
+256x256        ``[8*(4*r + c) +: 8]``            luma bits 9:2 of slot r, column 4k + c
+256x256        ``[128 + 10*(4*q + 2*j + p) +: 10]``  chroma slot q, column 2k + j, p = 0 Cb, 1 Cr
+256x256        ``[255:248]``                     unused, written 0
+256x32         ``[2*(4*r + c) +: 2]``            luma bits 1:0 of slot r, column 4k + c
+=============  ================================  ===========================================
+
+Each field moves within its own macro at the write-back, so neither macro
+needs the other's data.
+
+Schedule
+~~~~~~~~
+
+One word covers two beats. The active bank is read in one ``advance`` cycle
+and written in the next. At beat b = 2k (even) the buffer reads word
+k + 1, or word 0 at the last word of the line, for the next line. At beat
+b = 2k + 1 it writes word k back. The read data is captured in the cycle
+after every read, whatever ``advance`` does, and held until the next read,
+so a stall never loses a word. The capture serves the window at beats
+2k + 2 and 2k + 3 and the write-back at beat 2k + 3.
+
+The write-back shifts the luma slots by one row (slot 0 takes the input row
+y), and on chroma rows also shifts the chroma slots (slot 0 takes the input
+chroma). On a repeated row (frame rule 5) the input luma is the captured
+slot 0 and the input chroma the captured chroma slot 0.
+
+A word is never read and written in the same cycle, and the macros step only
+in ``advance`` cycles. The next line's read of word k comes after this line's
+write of word k when the line has at least two words, which sets the
+shortest line to 8 columns. The testbench runs lines of exactly 8 columns.
+
+Read during write
+~~~~~~~~~~~~~~~~~
+
+Each macro is single-ported. A read returns the stored word one cycle after
+the read cycle, and the output holds while ``ce_in`` is low. A write stores
+the whole word (plain overwrite) and puts the old word on ``rd_out``. A read
+in the cycle after a write to the same address returns the new word, and a
+write in the cycle after a read of the same address leaves the read data
+unchanged (the old word). The block never uses the data of a write cycle.
+The kit's behavioral models OR each write into the old word, so the project
+names its own models (``rtl/models``) as the macros' models in simulation.
+
+``ce_in`` of every macro is gated with ``scan_en``, so scan shift never
+writes an array.
+
+Tap file
+--------
+
+The file holds N chroma columns of the four file rows, 4 N entries of
+30 bits ({L, Cr, Cb}). It is a shift register: in every ``advance`` cycle
+each column moves by one place and a new column, the four entries of one
+chroma column, is written through the four write ports. Read addresses
+therefore depend only on the direction, the phase and the distance to the
+line edges, never on a pointer.
+
+Each lane has four read ports, one for each file row, so a port selects one
+of the N entries of its row. The port's select is decoded from the pixel's
+direction class, the row parity and a registered edge state (the distance of
+n to both line edges, saturated at N). The direction class is registered once
+for each read port beside that port's mux, so no select net crosses the
+file. The path from these registers through the read mux to the lane input
+registers must close in one cycle, because a pipeline stage there would
+need a second copy of the window.
+
+A read in the cycle of a shift returns the contents before the shift.
+
+Configuration
+-------------
+
+The configuration is a chain of 173 bits shifted in on ``ring_clk``. Bits 3
+to 0 are the status, captured in the chain while ``ring_shift`` is low, and
+bits 172 to 4 are the configuration, copied to the holding register by a
+commit. The fields are listed in the interface specification.
+
+Ring
+~~~~
+
+While ``ring_shift`` is high the chain shifts by one bit each ``ring_clk``
+cycle: ``ring_in`` enters at bit 172 and bit 0 leaves on ``ring_out``. A
+full configuration therefore takes 173 shifts with bit 0 sent first. While
+``ring_shift`` is low, bits 3 to 0 load the synchronized status each cycle,
+so the first four bits shifted out are the status.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring hands a configuration to the core by a four-phase handshake with a
+level request (ring domain) and a level acknowledge (core domain).
+
+1. ``ring_commit`` is accepted only while the request and the synchronized
+   acknowledge are both low. It copies chain bits 172 to 4 into the holding
+   register and raises the request. A commit at any other time is ignored.
+   A commit and a shift in the same cycle commit the chain as it was before
+   the shift.
+2. At the beat that starts a frame (frame rule 1), if the synchronized
+   request is high and the acknowledge is low, the core copies the whole
+   holding register into its own configuration register in that cycle,
+   clears the status bits and raises the acknowledge. The new frame uses the
+   new configuration.
+3. The ring lowers the request when it sees the acknowledge high. The core
+   lowers the acknowledge when it sees the request low.
+
+``ring_pending`` is the OR of the request and the synchronized acknowledge.
+A host commits when ``ring_pending`` is low and waits for it to fall before
+the next commit. The holding register has no reset and changes only while
+the request and the acknowledge are both low.
+
+The input unit takes the width and the height from the core's register at
+the beat that starts the frame. The units behind the line buffer work on
+output rows, which lag the input by two rows, so the core keeps a second
+register of their fields (the stream configuration). It is loaded from the
+core's register when the input unit issues the first beat of the frame's
+output row 0, and every unit behind the line buffer loads its own copy when
+that marker reaches it. Each register therefore changes once a frame, every
+unit of a frame loads the same configuration, and the last rows of a frame
+keep that frame's settings while the next frame enters.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``rst_ring_n`` the ring domain. Both
+are active low and asynchronous to the clocks. Each is sampled by a
+two-stage synchronizer (``cup_sync``) in its own domain and used
+synchronously by every other register, because no ASAP7 scan flop has an
+asynchronous reset. The flops that take transfers at the domain's ports are
+reset one clock edge before the rest of the domain and released one edge
+after it, so a port is closed whenever any logic behind it is in reset.
+
+===============  ==========================  =============================================
+reset            minimum length              effect
+===============  ==========================  =============================================
+``rst_n``        8 ``clk`` cycles            input and output empty, ``vin_ready`` and
+                                             ``vout_valid`` low, frame state outside a frame,
+                                             configuration register to its defaults, status
+                                             cleared, acknowledge low
+``rst_ring_n``   4 ``ring_clk`` cycles       chain to its defaults, request low,
+                                             ``ring_shift`` and ``ring_commit`` ignored,
+                                             holding register unchanged
+===============  ==========================  =============================================
+
+The line buffer and the tap file are not reset: their contents are never
+used before a frame has written them. The synchronizers of the request, the
+acknowledge and the status bits are not reset either. They follow their
+inputs at all times, so a reset of the other domain never shows a stale
+level across the crossing.
+
+A reset of one domain alone ends or completes a transfer cleanly.
+
+* A core reset before the core has copied the holding register leaves the
+  request high, so the first start of frame after the reset applies the
+  committed configuration. A core reset after the copy returns the core to
+  the defaults and lowers the acknowledge. If the ring still holds the
+  request, the next start of frame copies the same holding register again.
+* A ring reset lowers the request. If the core copies the holding register
+  in the cycles before the lowered request reaches it, it applies the
+  configuration that was committed. The holding register keeps its value,
+  so no configuration that nobody committed is ever applied. After the
+  reset the ring accepts a commit only once the acknowledge has fallen.
+
+Clocks and modes
+----------------
+
+==========  ===================  ==================  ======================
+mode        ``clk``              ``ring_clk``        case analysis
+==========  ===================  ==================  ======================
+func        0.888 ns (1.126 GHz) 10 ns               ``scan_en`` = 0
+shift       5 ns                 5 ns                ``scan_en`` = 1
+==========  ===================  ==================  ======================
+
+The two clocks are asynchronous. The crossings are the request and
+status bits into the core side, the acknowledge into the ring side (each
+through ``cup_sync``), and the holding register, read by the core only while
+the synchronized request is high and the acknowledge low.
+
+Scan is full. Every flop but the synchronizers' first stages is a scan
+flop, eight chains run on ``clk`` and one on ``ring_clk``, and there is no
+test-mode pin.
+
+Sizing
+------
+
+N sets the file's entries (4 N), each read port's mux (N inputs), the
+classifier's boundary tests and the offset tables. Throughput does not
+depend on it. The planned size is 8; the count at the first synthesis is
+recorded here.
