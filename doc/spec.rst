@@ -551,3 +551,83 @@ N sets the file's entries (4 N), each read port's mux (N inputs), the
 classifier's boundary tests and the offset tables. Throughput does not
 depend on it. The planned size is 8; the count at the first synthesis is
 recorded here.
+
+Floorplan
+---------
+
+The core is sized from the area that placement starts with: standard
+cells after the scan flops are swapped in, tap cells and macros, before
+placement adds buffers. The macros take 12,576 um2 (four 33.25 x 84.0 um
+and four 8.36 x 42.0 um). The plan's estimate of the cells is 6,400 um2, so
+at 54% the core is about 35,100 um2, or 237 x 148 um at 1.6:1 with the long
+side east-west. The floorplan script computes the core from the synthesized
+netlist each time, so the figures in the run records are the ones that
+count.
+
+The macros stand in one row flush with the north edge of the core. Their
+pins are on one side edge (M4), so they face each other in pairs across pin
+channels. From west to east:
+
+==================  ===========  ===================================
+macro               orientation  pins face
+==================  ===========  ===================================
+bank 0, 256x256     MY           east, into channel A
+bank 1, 256x256     R0           west, into channel A
+bank 0 and 1 256x32 MY           east, into channel B (stacked)
+bank 2 and 3 256x32 R0           west, into channel B (stacked)
+bank 2, 256x256     MY           east, into channel C
+bank 3, 256x256     R0           west, into channel C
+==================  ===========  ===================================
+
+Each channel holds its macros' address, capture and write-back registers, so
+the read-modify-write stays inside it. Only the incoming row is broadcast to
+the channels, and only the active bank's word comes down to the window.
+
+The logic sits in the band south of the macros in data-flow order from west
+to east: the input unit at the west edge, the window and tensor under the
+middle channel where the read words meet, the classifier, the tap file, and
+the two lanes with the output skid buffer at the east edge. The file's read
+bus runs east into the lanes, and the line buffer's read words come down
+west of the file, so the two dense buses do not share a region. The ring and
+its synchronizers stand near the ring pins in the southwest.
+
+======================  ==============================================
+edge                    pins
+======================  ==============================================
+south, west corner      ``clk``, ``rst_n``, then ``ring_*`` and
+                        ``rst_ring_n``, then ``scan_*``
+west                    ``vin_*``
+east                    ``vout_*``
+======================  ==============================================
+
+Signal routing uses M1 to M7. M8 and M9 carry power only, and the block's
+supply pins are on M9. The grid has M1 and M2 rails, M5 straps (also over
+each SRAM, reaching its M4 supply pins), and M8 and M9 straps, sized for a
+static drop of at most 3% per rail at the workload's power with 3.0 mW for
+each 256x256 and 0.6 mW for each 256x32. Power figures that rest on these
+macro values are estimates.
+
+Clocking
+--------
+
+The clock tree starts at the ``clk`` pin in the southwest corner and reaches
+the far northeast macros and the lanes. A buffered trunk on M6 and M7 with a
+double-width, double-spacing rule carries the clock to the middle of the
+block, where the tree fans out. The target is 300 ps of insertion delay at
+SS against the limit of 350 ps, and 80 ps of skew over every sink, the SRAM
+clock pins included. The registers' own skew target is 35 ps.
+
+The SRAMs need 50 ps of hold at every corner and have only a typical view.
+They are clocked at least 25 ps before their interface registers at FF
+(about 45 ps at SS), and delay cells mend the pins that still miss, rather
+than padding some 1,200 input pins with hold buffers. The SRAM clock pins
+hang on the register tree.
+
+Clock gates sit at one fixed level of the tree, cloned so that each gate
+drives one leaf cluster. Each free cluster (skid buffers, ``advance``,
+synchronizers, capture registers) gets a matched clock buffer at the same
+level, and the tree is balanced to the gate and buffer inputs, so gated and
+free branches are equal by construction.
+
+Flops and clock buffers are LVT. SLVT is used only where a path needs it,
+at most 25% of the cells.
