@@ -93,8 +93,9 @@ commit before a start of frame                  applied at the first start of fr
                                                 request reaches the core (three ``clk``
                                                 cycles after the commit edge at the most, plus
                                                 synchronizer uncertainty)
-core reset during a transfer                    completed at the first start of frame after
-                                                the reset (specification, section Resets)
+core reset before the core's copy              completed at the first start of frame after
+                                                the reset
+core reset after the core's copy                ended, the core runs on the defaults
 ring reset during a transfer                    ended, or completed with the committed value
 ``vin_sof`` inside a frame                      frame completed by repeating its last row,
                                                 then the new frame starts

@@ -79,10 +79,16 @@ output. How much time they take is stated in section Frame boundaries.
    frame repeats the last complete row: its luma is the luma of the last row,
    and on a chroma row its chroma is that of the last chroma row. The held
    beat then starts the next frame by rule 1.
-6. After the last beat of row H - 1 the frame is complete.
+6. After the last beat of row H - 1 the frame is complete, and the beats
+   that follow are outside the frame (rule 1), except those that rule 4
+   drops after a last beat without ``vin_eol``.
 
-Status bits are sticky. They are cleared by a core reset and when the core
-takes a new configuration (section Configuration transfer).
+Each event sets exactly one status bit: an early start of frame sets only
+``early_sof``, even when it pads a line, and the beats that rule 4 drops
+never set ``missing_sof``. Status bits are sticky. They are cleared by a
+core reset and when the core takes a new configuration (section
+Configuration transfer). A bit set in the cycle of the clearing survives
+it.
 
 Edge rules
 ~~~~~~~~~~
@@ -111,16 +117,21 @@ A gradient site (s, c) is the Sobel pair at luma row s and column c::
     gy = (P[s+1][c-1] + 2 P[s+1][c] + P[s+1][c+1])
        - (P[s-1][c-1] + 2 P[s-1][c] + P[s-1][c+1])
 
-gx and gy lie in [-4092, 4092] (13 bits signed). Each is reduced to 8 bits::
+gx and gy lie in [-4092, 4092] (13 bits signed). Each is reduced to 8 bits
+by truncation toward zero::
 
-    ax = clamp(gx >>> 5, -127, 127)
-    ay = clamp(gy >>> 5, -127, 127)
+    ax = sign(gx) * min(|gx| >> 5, 127)
+    ay = sign(gy) * min(|gy| >> 5, 127)
 
-and the products are truncated to 8 bits::
+and the products are truncated toward zero to 8 bits::
 
-    pxx = (ax * ax) >> 7          0 to 126
-    pyy = (ay * ay) >> 7          0 to 126
-    pxy = (ax * ay) >>> 7         -127 to 126
+    pxx = (ax * ax) >> 7                          0 to 126
+    pyy = (ay * ay) >> 7                          0 to 126
+    pxy = sign(ax * ay) * (|ax * ay| >> 7)        -126 to 126
+
+Truncation toward zero keeps the reduction symmetric, so a gradient and its
+mirror image give the same tensor magnitude, and pxy is 0 whenever pxx and
+pyy are both 0.
 
 Structure tensor
 ~~~~~~~~~~~~~~~~
@@ -130,7 +141,7 @@ Y - 1, Y, Y + 1 and columns ``clamp(X + d, 1, W - 2)`` for d = -1, 0, 1::
 
     Sxx = sum pxx    0 to 1134
     Syy = sum pyy    0 to 1134
-    Sxy = sum pxy    -1143 to 1134
+    Sxy = sum pxy    -1134 to 1134
 
 Site rows are not clamped beyond the clamping of P itself. Site columns are
 clamped to [1, W - 2], so the first pair of a line uses only sites 1 and 2,
@@ -211,7 +222,7 @@ through the pixel::
 
 with x0 = 0 for lane 0 and 1/2 for lane 1, y0 = 7/4 for even Y and 5/4 for
 odd Y (the pixel's place among the file rows), and slope_j = -tan(j 180 / N
-degrees). For j 180 / N = 90 degrees the slope is infinite, and e_f = L_N
+degrees). For odd Y, file row 3 repeats file row 2, so e_3 = e_2. For j 180 / N = 90 degrees the slope is infinite, and e_f = L_N
 for f < y0 and R_N for f > y0. The file spans the columns L_N = -floor((N -
 1) / 2) to R_N = L_N + N - 1 around n (-3 to 4 for N = 8). The offsets are
 precomputed for every N by scripts/gen_tables.py, which writes the table
@@ -234,18 +245,23 @@ For every channel c of Cb, Cr and L::
 
 For N = 8 the offsets e_f (file rows 0 to 3) are:
 
-=====  =========================  =========================  =========================  =========================
-class  lane 0, even Y              lane 0, odd Y              lane 1, even Y              lane 1, odd Y
-=====  =========================  =========================  =========================  =========================
-0      0, 0, 0, 0                 0, 0, 0, 0                 1, 1, 1, 1                 1, 1, 1, 1
-1      1, 0, 0, -1                1, 0, 0, -1                1, 1, 0, 0                 1, 1, 0, 0
-2      2, 1, 0, -1                1, 0, -1, -2               2, 1, 0, -1                2, 1, 0, -1
-3      4, 2, -1, -3               3, 1, -2, -3               4, 2, 0, -3                4, 1, -1, -3
-4      -3, -3, 4, 4               -3, -3, 4, 4               -3, -3, 4, 4               -3, -3, 4, 4
-5      -3, -2, 1, 3               -3, -1, 2, 4               -3, -1, 1, 4               -3, 0, 2, 4
-6      -2, -1, 0, 1               -1, 0, 1, 2                -1, 0, 1, 2                -1, 0, 1, 2
-7      -1, 0, 0, 1                -1, 0, 0, 1                0, 0, 1, 1                 0, 0, 1, 1
-=====  =========================  =========================  =========================  =========================
+=====  =====================  =====================  =====================  =====================
+class  lane 0, even Y          lane 0, odd Y          lane 1, even Y          lane 1, odd Y
+=====  =====================  =====================  =====================  =====================
+0      0, 0, 0, 0             0, 0, 0, 0             1, 1, 1, 1             1, 1, 1, 1
+1      1, 0, 0, -1            1, 0, 0, 0             1, 1, 0, 0             1, 1, 0, 0
+2      2, 1, 0, -1            1, 0, -1, -1           2, 1, 0, -1            2, 1, 0, 0
+3      4, 2, -1, -3           3, 1, -2, -2           4, 2, 0, -3            4, 1, -1, -1
+4      -3, -3, 4, 4           -3, -3, 4, 4           -3, -3, 4, 4           -3, -3, 4, 4
+5      -3, -2, 1, 3           -3, -1, 2, 2           -3, -1, 1, 4           -3, 0, 2, 2
+6      -2, -1, 0, 1           -1, 0, 1, 1            -1, 0, 1, 2            -1, 0, 1, 1
+7      -1, 0, 0, 1            -1, 0, 0, 0            0, 0, 1, 1             0, 0, 1, 1
+=====  =====================  =====================  =====================  =====================
+
+Note that lane 1 in class 0 takes every tap from column n + 1, because the
+half-column position rounds up. The steered result of lane 1 on a vertical
+edge therefore follows the right-hand chroma column, and the blend weights
+decide how much of it is used.
 
 Isotropic filter
 ~~~~~~~~~~~~~~~~
@@ -284,9 +300,10 @@ steps. Mode 3 sets both to 0. The outputs round half up and clip::
     Cb_out = clamp((mix_Cb + 128 * gain_cb[q] * d' + 4096) >>> 13, 0, 1023)
     Cr_out = clamp((mix_Cr + 128 * gain_cr[q] * d' + 4096) >>> 13, 0, 1023)
 
-Widths: ``steered_c`` fits 18 bits signed, ``iso_c`` 19 bits, ``mix_c``
-26 bits, ``d`` 11 bits and the detail term 26 bits, so every sum fits 28
-bits signed.
+Widths: ``steered_c`` fits 18 bits signed, ``iso_c`` 19 bits and ``mix_c``
+26 bits. The low-pass luma ranges from -96 to 1119, so ``lowpass``, ``d``
+and ``d'`` need 12 bits signed. The detail term fits 26 bits, so every sum
+fits 28 bits signed.
 
 Pipeline
 --------
@@ -295,8 +312,8 @@ The block is one pipeline that advances on a single registered signal,
 ``advance``. In a cycle with ``advance`` high every stage takes the next
 beat, and in a cycle with it low every stage holds. ``advance`` is computed
 from the registered occupancy of the input and output skid buffers: it is
-high when the input unit has a beat to issue (an accepted beat, a padding or
-repeated beat, or a run-out beat) and the output skid buffer has room for
+high when the input unit has a beat to issue (an accepted beat, a padding,
+repeated, run-out or flush beat) and the output skid buffer has room for
 every pixel that can still arrive. There are no bubbles at line or frame
 boundaries.
 
@@ -342,7 +359,9 @@ pipeline, with ``vin_ready`` low. The start-of-frame beat is held meanwhile.
 Run-out and flush beats are written to the line buffer like any other beat;
 their rows are never used, because the next frame's first rows are clamped.
 A frame whose width differs from the previous one therefore never overlaps
-it, and every frame leaves at its own size.
+it, and every frame leaves at its own size. The width compared is the one
+that the frame will use, taken from the same sample of the synchronized
+request that decides the copy in that cycle.
 
 Sustained throughput is one beat (two pixels) per cycle while frames follow
 directly: 2.25 Gpixel/s at 1.125 GHz, against the 2.12 Gpixel/s of an 8K
@@ -382,9 +401,14 @@ One word covers two beats. The active bank is read in one ``advance`` cycle
 and written in the next. At beat b = 2k (even) the buffer reads word
 k + 1, or word 0 at the last word of the line, for the next line. At beat
 b = 2k + 1 it writes word k back. The read data is captured in the cycle
-after every read, whatever ``advance`` does, and held until the next read,
-so a stall never loses a word. The capture serves the window at beats
-2k + 2 and 2k + 3 and the write-back at beat 2k + 3.
+after every read, whatever ``advance`` does, so a stall never loses a word,
+because the macro output is not trusted while ``ce_in`` is low. The word of
+beats 2k + 2 and 2k + 3 is then held in a second register, loaded at the
+``advance`` edge that ends beat 2k + 1, from the read data when that beat
+came in the cycle right after the read, or from the capture register when
+a stall came between. This word serves the window at beats 2k + 2 and
+2k + 3 and the write-back at beat 2k + 3, while the capture register is
+already free for the next read.
 
 The write-back shifts the luma slots by one row (slot 0 takes the input row
 y), and on chroma rows also shifts the chroma slots (slot 0 takes the input
@@ -499,15 +523,16 @@ reset            minimum length              effect
 ===============  ==========================  =============================================
 ``rst_n``        8 ``clk`` cycles            input and output empty, ``vin_ready`` and
                                              ``vout_valid`` low, frame state outside a frame,
-                                             configuration register to its defaults, status
-                                             cleared, acknowledge low
+                                             configuration registers to their defaults,
+                                             status cleared
 ``rst_ring_n``   4 ``ring_clk`` cycles       chain to its defaults, request low,
                                              ``ring_shift`` and ``ring_commit`` ignored,
                                              holding register unchanged
 ===============  ==========================  =============================================
 
 The line buffer and the tap file are not reset: their contents are never
-used before a frame has written them. The synchronizers of the request, the
+used before a frame has written them. The acknowledge register is not reset
+(it follows the request), and the synchronizers of the request, the
 acknowledge and the status bits are not reset either. They follow their
 inputs at all times, so a reset of the other domain never shows a stale
 level across the crossing.
@@ -517,13 +542,20 @@ A reset of one domain alone ends or completes a transfer cleanly.
 * A core reset before the core has copied the holding register leaves the
   request high, so the first start of frame after the reset applies the
   committed configuration. A core reset after the copy returns the core to
-  the defaults and lowers the acknowledge. If the ring still holds the
-  request, the next start of frame copies the same holding register again.
+  the defaults and ends the transfer: the acknowledge is not reset, so the
+  ring sees it, lowers the request, and the acknowledge falls only once the
+  lowered request has reached the core. No second copy and no lost commit
+  can follow.
 * A ring reset lowers the request. If the core copies the holding register
   in the cycles before the lowered request reaches it, it applies the
   configuration that was committed. The holding register keeps its value,
   so no configuration that nobody committed is ever applied. After the
   reset the ring accepts a commit only once the acknowledge has fallen.
+* The request is ANDed with the ``rst_ring_n`` pin ahead of the core's
+  synchronizer, so while the ring is in reset the core never sees a request.
+  When both resets start together from an unknown state, the core cannot
+  copy a holding register that was never committed, whatever the two reset
+  lengths. At power-up both resets must be asserted.
 
 Clocks and modes
 ----------------

@@ -38,6 +38,8 @@ def slope(directions, direction):
 
 
 def tap_offset(directions, lane, parity, direction, row):
+    if parity == 1 and row == 3:
+        return tap_offset(directions, lane, parity, direction, 2)
     left, right = file_span(directions)
     distance = row - ROW_POSITION[parity]
     step = slope(directions, direction)
