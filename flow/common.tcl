@@ -1,0 +1,46 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+source $flow_dir/settings.tcl
+
+set results_dir $::env(FLOW_RESULTS)
+file mkdir $results_dir
+set thread_count 4
+if {[info exists ::env(FLOW_THREADS)]} {
+    set thread_count $::env(FLOW_THREADS)
+}
+set_thread_count $thread_count
+
+set sdc_file $project_dir/constraints/func.sdc
+if {[info exists ::env(FLOW_SDC)]} {
+    set sdc_file $::env(FLOW_SDC)
+}
+
+proc read_kit {} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+        read_lef $lef
+    }
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc read_timing_setup {} {
+    read_sdc $::sdc_file
+    source $::platform_dir/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_dont_use $::dont_use_cells
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc open_stage {name} {
+    read_kit
+    read_db $::results_dir/$name.odb
+    read_timing_setup
+}
+
+proc save_stage {name} {
+    write_db $::results_dir/$name.odb
+    write_def $::results_dir/$name.def
+}

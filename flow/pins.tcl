@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 3_macros
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc port_names {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    lsort -dictionary $names
+}
+
+# south edge, from the southwest corner eastwards
+set south $south_pins
+foreach pattern {scan_in* scan_out*} {
+    set south [concat $south [port_names $pattern]]
+}
+set x $clock_pin_offset
+foreach name $south {
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + $pin_pitch}]
+}
+
+# The video pins stay below the macro row, where the input and output logic is placed.
+set band_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set band_top [expr {min($band_top, double([[$inst getBBox] yMin]) / $dbu - $macro_halo)}]
+    }
+}
+set band_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set_io_pin_constraint -pin_names [port_names $west_pin_pattern] -region left:$band_bottom-$band_top -group -order
+set_io_pin_constraint -pin_names [port_names $east_pin_pattern] -region right:$band_bottom-$band_top -group -order
+place_pins -hor_layers M4 -ver_layers M5
+
+save_stage 4_pins

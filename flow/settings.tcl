@@ -1,0 +1,85 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set wide_master fakeram7_256x256
+set narrow_master fakeram7_256x32
+set macro_lefs [list \
+    $platform_dir/lef/$wide_master.lef \
+    $platform_dir/lef/$narrow_master.lef]
+
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt {L SL} {
+    lappend slow_libs \
+        $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+lappend slow_libs $lib_dir/$wide_master.lib $lib_dir/$narrow_master.lib
+
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+
+# floorplan
+set target_utilization 54.0
+set aspect_ratio 1.6
+set core_margin 2.16
+set core_step 2.16
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# macros
+set macro_halo 2.0
+set channel_density 0.5
+set channel_logic_factor 1.6
+set channel_min_width 10.0
+set channel_blockage_density 60
+set macro_row_order {
+    {wide 0 MY} {channel} {wide 1 R0}
+    {stack {0 1} MY} {channel} {stack {2 3} R0}
+    {wide 2 MY} {channel} {wide 3 R0}
+}
+
+# pins
+set pin_pitch 1.08
+set clock_pin_offset 2.7
+set south_pins {clk rst_n ring_clk rst_ring_n ring_in ring_shift ring_commit ring_out ring_pending scan_en}
+set west_pin_pattern {vin_*}
+set east_pin_pattern {vout_*}
+
+# scan
+set scan_flop_map {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set sync_first_stage_pattern {*sync.stage1*}
+set core_chain_count 8
+set ring_chain_index 8
+set scan_inverter INVx2_ASAP7_75t_L
+set scan_band_height 2.16
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_macro_pitch 2.7
+set upper_width 1.6
+set upper_pitch 21.6
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* ICG*}
