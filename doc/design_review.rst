@@ -1,0 +1,225 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+readers who had no part in it and worked concrete cases through it. The
+specification, which departs from the plan in places, was reviewed the same
+way before the RTL was integrated. Every fault that a reviewer could show is
+listed below with its fix and the bench run (``+test=NAME``) or layout run
+that covers it. The bench runs are those of the top-level testbench, and
+the layout runs are recorded in runs/.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - OP-1
+     - A stall right after a line-buffer read lets the macro output change
+       before the word is captured, and the wrong word is written back.
+     - serious
+     - The capture register loads in the cycle after every read whatever
+       ``advance`` does, and the macros step only in ``advance`` cycles.
+     - ``stalls``, ``random``
+   * - OP-2
+     - The first pair of a line takes gradient sites of the previous line.
+     - serious
+     - Site columns are clamped to [1, W - 2], so the first pair uses only
+       sites formed in its own cycle.
+     - ``frames``, ``widths``, ``random``
+   * - OP-3
+     - The kit's macro models OR each write into the old word.
+     - serious
+     - The project's own macro models overwrite, and are named as the
+       macros' models.
+     - every run; the SRAM bench for both read-during-write orders
+   * - OP-4
+     - Settings taken at the next frame's start change the old frame's last
+       two rows.
+     - serious
+     - A marker travels with the data and each unit loads its fields when
+       it arrives.
+     - ``config``
+   * - OP-5
+     - A width of 4k + 2 puts a read and a write on one bank in one cycle.
+     - serious
+     - Widths are multiples of 4 from the configuration, and any other end
+       of line is padded.
+     - ``widths``, ``malformed``
+   * - OP-6
+     - A registered ``vout_ready`` takes every pixel twice.
+     - minor
+     - ``vout_ready`` goes only into the output skid buffer's head logic.
+     - ``workload``, ``stalls``, ``random``
+   * - OP-7
+     - The low-pass luma of the outer file rows is not co-sited.
+     - minor
+     - None: the word has no room for stored low-pass luma, so the nearest
+       window row is specified.
+     - every run (bit-exact against the model)
+   * - LM-1
+     - Clock gates stay shut during a core reset, so gated registers are
+       never reset.
+     - serious
+     - Every stage gate is held open while its domain's reset is asserted.
+     - ``resets``
+   * - LM-2
+     - The last two rows of a frame wait for the next frame.
+     - serious
+     - The input unit runs the last rows out on its own, with flush beats
+       until the last pixel has left.
+     - ``frames``, ``malformed``, ``resets``
+   * - LM-3
+     - A reset of one domain breaks a toggle handshake.
+     - serious
+     - Four-phase handshake with level request and acknowledge, and a
+       holding register without reset.
+     - ``resets``, ``transfer``
+   * - LM-4
+     - One load at start of frame cannot serve overlapping frames.
+     - serious
+     - The core copies the holding register at the frame's first beat, and
+       a stream configuration register serves the units behind the line
+       buffer.
+     - ``config``
+   * - LM-5
+     - Ports stay open for about two edges after a reset pin falls.
+     - serious
+     - Port flops are reset one edge before the domain and released one
+       edge after it.
+     - ``resets``
+   * - LM-6
+     - At a direct frame boundary the chroma rule takes a row of the next
+       frame.
+     - minor
+     - Clamping uses the old frame's geometry, and heights are even.
+     - ``frames``, ``malformed``
+   * - BU-1
+     - An early SRAM clock set at SS is too small at FF.
+     - serious
+     - The offset is stated at FF (at least 25 ps) and the registers' own
+       skew target is 35 ps.
+     - hold at FF at sign-off (not yet run)
+   * - BU-2
+     - The tree builder does not balance gated and free branches.
+     - serious
+     - Clock gates at one fixed level with matched buffers for free
+       clusters.
+     - clock tree skew report (not yet run)
+   * - BU-3
+     - The cell estimate was 20% low and utilization was defined at two
+       moments.
+     - minor
+     - The core is computed from the area after the scan swap.
+     - floorplan check in CI
+
+Second plan review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - Frames of different widths that follow directly cannot share the
+       row period, so the old frame's last two rows lose columns or the
+       rows slip.
+     - serious
+     - A width change holds the new frame's first beat and runs the old
+       frame out at its own width.
+     - ``widths`` (4,096 to 2,048 and back, first beat offered at once)
+   * - PR-2
+     - Units loading the shared holding register rows apart can apply a
+       configuration in part when a commit or a ring reset falls between
+       their loads.
+     - serious
+     - The core copies the whole holding register in one cycle at the
+       frame's first beat, and later units load from that copy through the
+       stream configuration register.
+     - ``config``, ``transfer``
+
+Specification review
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - At W = 16 a stall after the read of word 3 lets the capture take
+       word 3 while beat 5 still needs word 2.
+     - serious
+     - A second register holds the word of the next two beats, loaded from
+       the read data or the capture at the end of the odd beat.
+     - ``stalls`` (stall at every beat position modulo 4)
+   * - SR-2
+     - A core reset after the copy clears the acknowledge, the ring accepts
+       a new commit, and a late acknowledge then cancels it.
+     - serious
+     - The acknowledge is not reset and falls only when the request is seen
+       low.
+     - ``resets``, ``transfer``
+   * - SR-3
+     - Both resets from a random state: the core leaves reset first and
+       copies a holding register that nobody committed.
+     - serious
+     - The request is ANDed with the ``rst_ring_n`` pin ahead of the core's
+       synchronizer.
+     - ``resets``; gate-level runs from random starts at sign-off
+   * - SR-4
+     - The low-pass luma reaches -96 and 1119, so an 11-bit detail wraps.
+     - serious
+     - The low-pass, the detail and the cored detail are 12 bits.
+     - ``random`` (bit-exact against the model)
+   * - SR-5
+     - Floor rounding makes mirrored gradients differ, so a smooth ramp
+       reads as a coherent edge.
+     - serious
+     - The gradients and their cross product truncate toward zero.
+     - every run (bit-exact against the model)
+   * - SR-6
+     - On odd rows file row 3 repeats row 2 but its tap was placed one row
+       further, across a diagonal edge.
+     - minor
+     - For odd rows the offset of file row 3 equals that of row 2.
+     - every run (bit-exact against the model)
+   * - SR-7
+     - Lane 1 on a vertical edge takes every tap from column n + 1.
+     - minor
+     - None: one tap per file row is kept, the choice is stated, and the
+       blend weights limit its effect.
+     - every run (bit-exact against the model)
+   * - SR-8
+     - Flush beats were not among the beats that raise ``advance``.
+     - minor
+     - Stated.
+     - ``frames`` (output drained after a pause)
+   * - SR-9
+     - Which status bit an event sets was open in three cases.
+     - minor
+     - Each event sets one bit, and a bit set in the clearing cycle
+       survives.
+     - ``malformed`` (status read through the ring)
+
+The specification review also judged each departure from the plan: read
+ports of N entries (one file row each), run-out beats written to the line
+buffer, the copy at the frame's first beat with a stream configuration
+register, the 8 by 8 shortest frame and the run-out on a width change. It
+found each sound.
