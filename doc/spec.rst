@@ -581,8 +581,25 @@ Sizing
 
 N sets the file's entries (4 N), each read port's mux (N inputs), the
 classifier's boundary tests and the offset tables. Throughput does not
-depend on it. The planned size is 8; the count at the first synthesis is
-recorded here.
+depend on it.
+
+The plan set N to 8 and expected about 50,000 cells, with N to be moved
+within 6 to 12 to come nearest that figure as placed. The first synthesis
+of the complete RTL gave far fewer:
+
+===  =======  =====  ===========================
+N    cells    flops  standard cell area (um2)
+===  =======  =====  ===========================
+8    29,911   7,118  4,443
+12   31,413   7,450  4,664
+===  =======  =====  ===========================
+
+No value in the legal range comes near 50,000, because the datapath holds
+far fewer multipliers than the plan assumed (one tap per file row, constant
+vertical weights). N is therefore set to 12, the legal value nearest the
+planned count, and the planned size is corrected to about 32,000 cells as
+placed. Nothing is added or removed to reach a size. The floorplan follows
+from the count (section Floorplan).
 
 Floorplan
 ---------

@@ -1,6 +1,6 @@
 package cup_pkg;
 
-  parameter int NUM_DIRECTIONS = 8;
+  parameter int NUM_DIRECTIONS = 12;
 
   // file columns around the pair, left to right
   localparam int FILE_LEFT = -((NUM_DIRECTIONS - 1) / 2);

@@ -3,6 +3,7 @@ import argparse
 import math
 import pathlib
 import random
+import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
@@ -468,9 +469,14 @@ CASE_BUILDERS = {
 }
 
 
+def package_directions():
+    text = (pathlib.Path(__file__).resolve().parent.parent / "rtl" / "cup_pkg.sv").read_text()
+    return int(re.search(r"parameter int NUM_DIRECTIONS = (\d+);", text).group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases with the reference model.")
-    parser.add_argument("--directions", type=int, default=8)
+    parser.add_argument("--directions", type=int, default=package_directions())
     parser.add_argument("names", nargs="*", default=sorted(CASE_BUILDERS))
     arguments = parser.parse_args()
     CASES.mkdir(parents=True, exist_ok=True)
