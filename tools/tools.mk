@@ -22,9 +22,14 @@ EQUIV_IGNORED_CELLS := TAPCELL* FILLER* DECAP*
 # $(call synthesize,TOP,SDC,OUT_DIR,RTL_FILES)
 synthesize = $(SYNTH) --run-record $(3)/run.json $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) $(4) 2>&1 | tee $(3)/synth.log
 
+# end-of-run checks by stage; pulse width behind the clock gates is judged only once the tree exists
+PNR_CHECKS := limits
+PNR_CHECKS_9_placed := placement power_grid clocked timed setup
+
 # $(call run_pnr_step,SCRIPT,STAGE)
-run_pnr_step = $(PNR) -exit -no_splash -threads $(PNR_THREADS) --run-record $(FLOW_RESULTS)/$(2).run.json \
-    -log $(FLOW_RESULTS)/$(2).log $(1)
+run_pnr_step = STAGE_SCRIPT=$(1) STAGE_CHECKS="$(or $(PNR_CHECKS_$(2)),$(PNR_CHECKS))" \
+    $(PNR) -exit -no_splash -threads $(PNR_THREADS) --run-record $(FLOW_RESULTS)/$(2).run.json \
+    -log $(FLOW_RESULTS)/$(2).log $(TOOLS_DIR)/pnr_stage.tcl
 
 # $(call write_reference,TOP,OUT_DIR,REMOVED_PORTS,RTL_FILES)
 write_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
