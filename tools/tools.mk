@@ -22,8 +22,9 @@ EQUIV_IGNORED_CELLS := TAPCELL* FILLER* DECAP*
 # $(call synthesize,TOP,SDC,OUT_DIR,RTL_FILES)
 synthesize = $(SYNTH) --run-record $(3)/run.json $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) $(4) 2>&1 | tee $(3)/synth.log
 
-# end-of-run checks by stage; pulse width behind the clock gates is judged only once the tree exists
-PNR_CHECKS := clocked timed
+# end-of-run checks by stage; pulse width behind the clock gates is judged only once the tree exists,
+# and the swapped scan flops are timed again only after placement
+PNR_CHECKS := clocked
 PNR_CHECKS_9_placed := placement power_grid clocked timed setup
 
 # $(call run_pnr_step,SCRIPT,STAGE)
