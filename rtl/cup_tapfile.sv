@@ -13,7 +13,7 @@ module cup_tapfile
   output logic [1:0][3:0][2:0][10:0]       iso
 );
 
-  localparam logic [4*4*12*4-1:0] OFFSETS = cup_tables_pkg::offset_table(NUM_DIRECTIONS);
+  localparam logic [4*4*16*4-1:0] OFFSETS = cup_tables_pkg::offset_table(NUM_DIRECTIONS);
 
   // the class of pair n reaches the ports 7 cycles after chroma column n, so the
   // newest columns wait in extra shift stages before they enter the file
@@ -80,7 +80,7 @@ module cup_tapfile
       always_comb begin
         logic signed [3:0] offset;
         int position;
-        offset = $signed(OFFSETS[(((lane * 2 + int'(odd)) * 12 + int'(selected_direction)) * 4 + row) * 4 +: 4]);
+        offset = $signed(OFFSETS[(((lane * 2 + int'(odd)) * 16 + int'(selected_direction)) * 4 + row) * 4 +: 4]);
         position = int'(offset) + CENTRE;
         if (position < int'(lowest)) begin
           position = int'(lowest);

@@ -71,17 +71,18 @@ def write_package(path):
     lines.append("    endcase")
     lines.append("  endfunction")
     lines.append("")
-    lines.append("  // entry ((lane*2 + parity)*12 + direction)*4 + row: signed column offset, 4 bits")
-    lines.append("  function automatic logic [4*4*12*4-1:0] offset_table(input int directions);")
+    lines.append("  // entry ((lane*2 + parity)*16 + direction)*4 + row: signed column offset, 4 bits;")
+    lines.append("  // sixteen direction codes a group, so that no 4-bit code reads past the table")
+    lines.append("  function automatic logic [4*4*16*4-1:0] offset_table(input int directions);")
     lines.append("    case (directions)")
     for n in SIZES:
         flat = []
         for lane in (0, 1):
             for parity in (0, 1):
-                for direction in range(12):
+                for direction in range(16):
                     for row in range(4):
                         flat.append(tap_offset(n, lane, parity, direction, row) if direction < n else 0)
-        lines.append(f"      {n}: offset_table = {4*4*12*4}'h{pack(flat, 4):x};")
+        lines.append(f"      {n}: offset_table = {4*4*16*4}'h{pack(flat, 4):x};")
     lines.append(f"      default: offset_table = '0;")
     lines.append("    endcase")
     lines.append("  endfunction")
