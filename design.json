@@ -9,6 +9,7 @@
     "rtl/cup_sram_256x256.sv",
     "rtl/cup_sram_256x32.sv",
     "rtl/cup_input.sv",
+    "rtl/cup_linebuf_bank.sv",
     "rtl/cup_linebuf.sv",
     "rtl/cup_window.sv",
     "rtl/cup_tensor.sv",

@@ -10,34 +10,34 @@ specification.
 Ports
 -----
 
-=================  =====  =====  ==========  ==================================================
-port               dir    bits   clock       function
-=================  =====  =====  ==========  ==================================================
-``clk``            in     1                  core clock
-``rst_n``          in     1      async       core reset, active low
-``vin_valid``      in     1      ``clk``     input beat offered
-``vin_ready``      out    1      ``clk``     input beat accepted when both are high
-``vin_luma``       in     20     ``clk``     luma of columns 2n (bits 9:0) and 2n + 1 (19:10)
-``vin_cb``         in     10     ``clk``     Cb of chroma column n, read on even rows
-``vin_cr``         in     10     ``clk``     Cr of chroma column n, read on even rows
-``vin_sof``        in     1      ``clk``     first beat of a frame
-``vin_eol``        in     1      ``clk``     last beat of a line
-``vout_valid``     out    1      ``clk``     output beat offered
-``vout_ready``     in     1      ``clk``     output beat taken when both are high
-``vout_pixel``     out    60     ``clk``     pixel 0 in bits 29:0, pixel 1 in 59:30, each {Cr, Cb, Y}
-``vout_sof``       out    1      ``clk``     first beat of an output frame
-``vout_eol``       out    1      ``clk``     last beat of an output line
-``ring_clk``       in     1                  ring clock
-``rst_ring_n``     in     1      async       ring reset, active low
-``ring_in``        in     1      ``ring_clk`` serial data into the chain
-``ring_shift``     in     1      ``ring_clk`` shift the chain by one bit
-``ring_commit``    in     1      ``ring_clk`` copy the chain into the holding register
-``ring_out``       out    1      ``ring_clk`` chain bit 0
-``ring_pending``   out    1      ``ring_clk`` a configuration transfer is in progress
-``scan_en``        in     1                  scan shift enable, 0 in functional mode
-``scan_in``        in     9                  chain inputs, chains 0 to 7 on ``clk``, 8 on ``ring_clk``
-``scan_out``       out    9                  chain outputs
-=================  =====  =====  ==========  ==================================================
+================  ===  ====  ============  =========================================================
+port              dir  bits  clock         function
+================  ===  ====  ============  =========================================================
+``clk``           in   1                   core clock
+``rst_n``         in   1     async         core reset, active low
+``vin_valid``     in   1     ``clk``       input beat offered
+``vin_ready``     out  1     ``clk``       input beat accepted when both are high
+``vin_luma``      in   20    ``clk``       luma of columns 2n (bits 9:0) and 2n + 1 (19:10)
+``vin_cb``        in   10    ``clk``       Cb of chroma column n, read on even rows
+``vin_cr``        in   10    ``clk``       Cr of chroma column n, read on even rows
+``vin_sof``       in   1     ``clk``       first beat of a frame
+``vin_eol``       in   1     ``clk``       last beat of a line
+``vout_valid``    out  1     ``clk``       output beat offered
+``vout_ready``    in   1     ``clk``       output beat taken when both are high
+``vout_pixel``    out  60    ``clk``       pixel 0 in bits 29:0, pixel 1 in 59:30, each {Cr, Cb, Y}
+``vout_sof``      out  1     ``clk``       first beat of an output frame
+``vout_eol``      out  1     ``clk``       last beat of an output line
+``ring_clk``      in   1                   ring clock
+``rst_ring_n``    in   1     async         ring reset, active low
+``ring_in``       in   1     ``ring_clk``  serial data into the chain
+``ring_shift``    in   1     ``ring_clk``  shift the chain by one bit
+``ring_commit``   in   1     ``ring_clk``  copy the chain into the holding register
+``ring_out``      out  1     ``ring_clk``  chain bit 0
+``ring_pending``  out  1     ``ring_clk``  a configuration transfer is in progress
+``scan_en``       in   1                   scan shift enable, 0 in functional mode
+``scan_in``       in   9                   chain inputs, chains 0 to 7 on ``clk``, 8 on ``ring_clk``
+``scan_out``      out  9                   chain outputs
+================  ===  ====  ============  =========================================================
 
 A transfer on a valid/ready interface happens in a cycle in which both are
 high. ``vin_valid`` and the data must hold until the transfer. The block
@@ -93,7 +93,7 @@ commit before a start of frame                  applied at the first start of fr
                                                 request reaches the core (three ``clk``
                                                 cycles after the commit edge at the most, plus
                                                 synchronizer uncertainty)
-core reset before the core's copy              completed at the first start of frame after
+core reset before the core's copy               completed at the first start of frame after
                                                 the reset
 core reset after the core's copy                ended, the core runs on the defaults
 ring reset during a transfer                    ended, or completed with the committed value
@@ -114,9 +114,14 @@ Resets
 ------
 
 ``rst_n`` must be held low for at least 8 ``clk`` cycles and ``rst_ring_n``
-for at least 4 ``ring_clk`` cycles, with the clock running. While
-``rst_n`` is low and for one cycle after the domain leaves reset,
-``vin_ready`` and ``vout_valid`` are low. While ``rst_ring_n`` is low and
-for one cycle after, ``ring_shift`` and ``ring_commit`` are ignored and the
-request is low, so ``ring_pending`` shows only the acknowledge. After reset the core waits for a beat with
+for at least 4 ``ring_clk`` cycles, with the clock running, and both must
+be asserted at power-up. Each pin is sampled by a two-stage synchronizer,
+so a domain is in reset from the third edge of its clock after the pin falls
+to the third edge after it rises. Its ports are closed one edge earlier and
+one edge longer: a transfer can still complete at the first two edges after
+the pin falls, and none completes before the fifth edge after the pin
+rises. While the core's ports are closed ``vin_ready`` and ``vout_valid``
+are low. While the ring's ports are closed ``ring_shift`` and
+``ring_commit`` are ignored and the request is low, so ``ring_pending``
+shows only the acknowledge. After reset the core waits for a beat with
 ``vin_sof``.

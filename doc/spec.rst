@@ -199,14 +199,14 @@ P[row][2m+1]`` (columns clamped)::
     single row:  L = (h(a, m) + 2) >> 2
     two rows:    L = (h(a, m) + h(b, m) + 4) >> 3
 
-=========  ==================  ===================
-file row   Y even              Y odd
-=========  ==================  ===================
-0          single, a = Y - 2   single, a = Y - 2
-1          a = Y - 2, b = Y - 1  a = Y - 1, b = Y
-2          a = Y, b = Y + 1     a = Y + 1, b = Y + 2
-3          single, a = Y + 2   as file row 2
-=========  ==================  ===================
+=========  =======================  =======================
+file row   Y even                   Y odd
+=========  =======================  =======================
+0          single, a = Y - 2        single, a = Y - 2
+1          a = Y - 2, b = Y - 1     a = Y - 1, b = Y
+2          a = Y, b = Y + 1         a = Y + 1, b = Y + 2
+3          single, a = Y + 2        as file row 2
+=========  =======================  =======================
 
 Row indices are clamped to [0, H - 1]. For the two inner rows this is the
 exact co-sited average. For the outer rows the nearest window row stands in.
@@ -331,20 +331,49 @@ Y + 2 is issued. Beats of input rows 0 and 1 of a frame produce the last two
 output rows of the previous frame if that frame is still open, and no output
 otherwise.
 
-==========  ==========================  ===========================================
-unit        module                      work in the pipeline
-==========  ==========================  ===========================================
-input       ``cup_input``               skid buffer, frame rules, beat tags
-line buffer ``cup_linebuf``             read, capture, merge and write-back
-window      ``cup_window``              5 x 6 luma window, file column, edge muxes
-tensor      ``cup_tensor``              six sites, products, 3 x 3 sums
-classifier  ``cup_classifier``          boundary tests, class, coherence level
-tap file    ``cup_tapfile``             shift register, direction registers, ports
-lanes       ``cup_lane``                steered and isotropic sums, blend, detail
-output      ``cup_output``              skid buffer, ``vout_*`` registers
-==========  ==========================  ===========================================
+=====  ==================  ========================================================
+cycle  module              registers that hold beat n or pair n
+=====  ==================  ========================================================
+0      ``cup_input``       none, the beat is accepted at ``vin_*``
+1      ``cup_input``       input skid buffer entry
+2      ``cup_input``       issue register, after the frame rules and the beat tags
+3      ``cup_linebuf``     bank registers and the middle copy of the beat, macro
+                           read or write-back
+4      ``cup_linebuf``     window beat, with the slots of the bank that holds the
+                           word and the repeat substitution
+5      ``cup_window``      row-clamped columns, horizontal sums and chroma rows
+6      ``cup_window``      luma window for pair n, file column m = n
+7      ``cup_tensor``      Sobel magnitude and sign of six sites
+7      ``cup_tapfile``     file column enters the shift register, whose first
+                           6 - R_N places delay it
+8      ``cup_tensor``      products
+9      ``cup_tensor``      column sums
+10     ``cup_tensor``      u, v and s
+11     ``cup_classifier``  boundary products, abs(u) and abs(v)
+12     ``cup_classifier``  class, strength and T s
+12     ``cup_window``      edge distances and row parity
+13     ``cup_classifier``  coherence level
+13     ``cup_tapfile``     class copy at each read port, edge state
+13     ``cup_window``      luma and tags of pair n
+14     ``cup_lane``        input registers, at the end of the tap read
+15     ``cup_lane``        partial tap sums
+16     ``cup_lane``        steered and isotropic sums
+17     ``cup_lane``        blend product
+18     ``cup_lane``        mix and low-pass luma
+19     ``cup_lane``        detail
+20     ``cup_lane``        coring
+21     ``cup_lane``        gain product
+22     ``cup_lane``        rounded and clipped pixel
+23     ``cup_output``      output skid buffer head, on ``vout_*``
+=====  ==================  ========================================================
 
-The cycle of each stage is listed with the RTL at RTL freeze.
+Cycles are counted from the cycle in which beat n is accepted at ``vin_*``
+(cycle 0), with ``advance`` high in every cycle and both skid buffers empty
+ahead of the beat. The tags of beat n describe pair n of output row y - 2,
+which also needs beat n + 1, one cycle later. A stall delays every later
+stage by its length. The macro access in cycle 3 follows the schedule of
+section Line buffer, so the word that beat n sees was read at an earlier even
+beat.
 
 Frame boundaries
 ~~~~~~~~~~~~~~~~
@@ -382,14 +411,14 @@ A word holds four luma columns of the four stored luma rows (slot 0 is row
 y - 1, slot 3 is row y - 4) and two chroma columns of the three stored
 chroma rows (slot 0 is the newest).
 
-=============  ================================  ===========================================
-macro          bits                              content
-=============  ================================  ===========================================
-256x256        ``[8*(4*r + c) +: 8]``            luma bits 9:2 of slot r, column 4k + c
-256x256        ``[128 + 10*(4*q + 2*j + p) +: 10]``  chroma slot q, column 2k + j, p = 0 Cb, 1 Cr
-256x256        ``[255:248]``                     unused, written 0
-256x32         ``[2*(4*r + c) +: 2]``            luma bits 1:0 of slot r, column 4k + c
-=============  ================================  ===========================================
+=======  ====================================  ============================================
+macro    bits                                  content
+=======  ====================================  ============================================
+256x256  ``[8*(4*r + c) +: 8]``                luma bits 9:2 of slot r, column 4k + c
+256x256  ``[128 + 10*(4*q + 2*j + p) +: 10]``  chroma slot q, column 2k + j, p = 0 Cb, 1 Cr
+256x256  ``[255:248]``                         unused, written 0
+256x32   ``[2*(4*r + c) +: 2]``                luma bits 1:0 of slot r, column 4k + c
+=======  ====================================  ============================================
 
 Each field moves within its own macro at the write-back, so neither macro
 needs the other's data.
@@ -560,12 +589,12 @@ A reset of one domain alone ends or completes a transfer cleanly.
 Clocks and modes
 ----------------
 
-==========  ===================  ==================  ======================
-mode        ``clk``              ``ring_clk``        case analysis
-==========  ===================  ==================  ======================
-func        0.888 ns (1.126 GHz) 10 ns               ``scan_en`` = 0
-shift       5 ns                 5 ns                ``scan_en`` = 1
-==========  ===================  ==================  ======================
+=====  ====================  ============  ===============
+mode   ``clk``               ``ring_clk``  case analysis
+=====  ====================  ============  ===============
+func   0.888 ns (1.126 GHz)  10 ns         ``scan_en`` = 0
+shift  5 ns                  5 ns          ``scan_en`` = 1
+=====  ====================  ============  ===============
 
 The two clocks are asynchronous. The crossings are the request and
 status bits into the core side, the acknowledge into the ring side (each
@@ -597,7 +626,10 @@ N    cells    flops  standard cell area (um2)
 No value in the legal range comes near 50,000, because the datapath holds
 far fewer multipliers than the plan assumed (one tap per file row, constant
 vertical weights). N is therefore set to 12, the legal value nearest the
-planned count, and the planned size is corrected to about 32,000 cells as
+planned count. The line buffer then took its own address, capture, word and
+write-back registers in each bank's channel, as the floorplan requires, which
+brought the synthesized block to 37,775 cells and 9,525 flops (5,618 um2 of
+standard cells). The planned size is corrected to about 40,000 cells as
 placed. Nothing is added or removed to reach a size. The floorplan follows
 from the count (section Floorplan).
 
@@ -617,16 +649,16 @@ The macros stand in one row flush with the north edge of the core. Their
 pins are on one side edge (M4), so they face each other in pairs across pin
 channels. From west to east:
 
-==================  ===========  ===================================
-macro               orientation  pins face
-==================  ===========  ===================================
-bank 0, 256x256     MY           east, into channel A
-bank 1, 256x256     R0           west, into channel A
-bank 0 and 1 256x32 MY           east, into channel B (stacked)
-bank 2 and 3 256x32 R0           west, into channel B (stacked)
-bank 2, 256x256     MY           east, into channel C
-bank 3, 256x256     R0           west, into channel C
-==================  ===========  ===================================
+=====================  ===========  ==============================
+macro                  orientation  pins face
+=====================  ===========  ==============================
+bank 0, 256x256        MY           east, into channel A
+bank 1, 256x256        R0           west, into channel A
+banks 0 and 1, 256x32  MY           east, into channel B (stacked)
+banks 2 and 3, 256x32  R0           west, into channel B (stacked)
+bank 2, 256x256        MY           east, into channel C
+bank 3, 256x256        R0           west, into channel C
+=====================  ===========  ==============================
 
 Each channel holds its macros' address, capture and write-back registers, so
 the read-modify-write stays inside it. Only the incoming row is broadcast to

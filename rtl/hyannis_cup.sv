@@ -34,7 +34,7 @@ module hyannis_cup
 );
 
   // advance cycles that the flush beats must cover, from the input register to the lane outputs
-  localparam int LINEBUF_LATENCY = 1;
+  localparam int LINEBUF_LATENCY = 2;
   localparam int DATAPATH_LATENCY = 18;
   localparam int FLUSH_BEATS = LINEBUF_LATENCY + DATAPATH_LATENCY;
 

@@ -3,8 +3,8 @@ module linebuf_tb
 ;
 
   localparam int ROWS = 7;
-  localparam int MAX_ROWS = 2 * ROWS;
-  localparam int MAX_COLUMNS = 1040;
+  localparam int MAX_ROWS = 4 * ROWS;
+  localparam int MAX_COLUMNS = 4096;
 
   logic         clk = 1'b0;
   logic         reset = 1'b1;
@@ -29,6 +29,7 @@ module linebuf_tb
   logic [9:0] cb [MAX_ROWS][MAX_COLUMNS / 2];
   logic [9:0] cr [MAX_ROWS][MAX_COLUMNS / 2];
 
+  int row = 0;
   int failures = 0;
   int checks = 0;
   int stalls = 0;
@@ -85,10 +86,38 @@ module linebuf_tb
     end
   endtask
 
-  // one beat through the unit, with a random stall of up to three cycles first
+  // beat issued at the last advance, seen at the window one advance later
+  logic       last_valid = 1'b0;
+  int         last_row;
+  int         last_first_row;
+  int         last_beat;
+  beat_tags_t last_tags;
+
+  // one advance, with a random stall of up to three cycles first
+  task automatic step();
+    int wait_cycles;
+    wait_cycles = ($urandom_range(0, 3) == 0) ? $urandom_range(1, 3) : 0;
+    stalls += wait_cycles;
+    repeat (wait_cycles) begin
+      advance = 1'b0;
+      @(negedge clk);
+    end
+    advance = 1'b1;
+    @(negedge clk);
+    advance = 1'b0;
+    if (last_valid) begin
+      check_beat(last_row, last_first_row, last_beat, last_tags);
+    end else begin
+      checks++;
+      if (out_beat.tags !== '0) begin
+        failures++;
+        $display("FAIL first beat after reset: tags %h, expected 0", out_beat.tags);
+      end
+    end
+  endtask
+
   task automatic issue(input int row, input int first_row, input int beat_index, input int width, input logic repeat_row, input logic [1:0][9:0] luma_in, input logic [1:0][9:0] chroma_in);
     beat_tags_t tags;
-    int         wait_cycles;
     tags = '0;
     tags.row_repeat = repeat_row;
     tags.chroma_row = (row % 2 == 0);
@@ -100,26 +129,40 @@ module linebuf_tb
     in_beat.tags = tags;
     in_beat.luma = luma_in;
     in_beat.chroma = chroma_in;
-    wait_cycles = ($urandom_range(0, 3) == 0) ? $urandom_range(1, 3) : 0;
-    stalls += wait_cycles;
-    repeat (wait_cycles) begin
-      advance = 1'b0;
-      @(negedge clk);
-    end
-    advance = 1'b1;
-    @(negedge clk);
-    advance = 1'b0;
-    check_beat(row, first_row, beat_index, tags);
+    step();
+    last_valid = 1'b1;
+    last_row = row;
+    last_first_row = first_row;
+    last_beat = beat_index;
+    last_tags = tags;
   endtask
 
-  int widths [2] = '{8, 1040};
-  int row = 0;
-  int width;
-  int first_row;
-  logic repeat_row;
-  logic [1:0][9:0] luma_in;
-  logic [1:0][9:0] chroma_in;
-  int source;
+  task automatic run_frame(input int width);
+    int              first_row;
+    logic            repeat_row;
+    logic [1:0][9:0] luma_in;
+    logic [1:0][9:0] chroma_in;
+    int              source;
+    first_row = row;
+    for (int y = 0; y < ROWS; y++) begin
+      repeat_row = (y >= 2) && ($urandom_range(0, 3) == 0);
+      for (int b = 0; b < width / 2; b++) begin
+        luma_in = {10'($urandom), 10'($urandom)};
+        chroma_in = {10'($urandom), 10'($urandom)};
+        for (int p = 0; p < 2; p++) begin
+          luma[row][2 * b + p] = repeat_row ? luma[row - 1][2 * b + p] : luma_in[p];
+        end
+        source = chroma_source(row, first_row, 0);
+        cb[row][b] = (repeat_row && source >= 0) ? cb[source][b] : chroma_in[0];
+        cr[row][b] = (repeat_row && source >= 0) ? cr[source][b] : chroma_in[1];
+        issue(row, first_row, b, width, repeat_row, luma_in, chroma_in);
+      end
+      row++;
+    end
+  endtask
+
+  // every bank is crossed at the full width
+  int widths [3] = '{8, 1040, 4096};
 
   initial begin
     in_beat = '0;
@@ -127,24 +170,17 @@ module linebuf_tb
     reset = 1'b0;
 
     foreach (widths[w]) begin
-      width = widths[w];
-      first_row = row;
-      for (int y = 0; y < ROWS; y++) begin
-        repeat_row = (y >= 2) && ($urandom_range(0, 3) == 0);
-        for (int b = 0; b < width / 2; b++) begin
-          luma_in = {10'($urandom), 10'($urandom)};
-          chroma_in = {10'($urandom), 10'($urandom)};
-          for (int p = 0; p < 2; p++) begin
-            luma[row][2 * b + p] = repeat_row ? luma[row - 1][2 * b + p] : luma_in[p];
-          end
-          source = chroma_source(row, first_row, 0);
-          cb[row][b] = (repeat_row && source >= 0) ? cb[source][b] : chroma_in[0];
-          cr[row][b] = (repeat_row && source >= 0) ? cr[source][b] : chroma_in[1];
-          issue(row, first_row, b, width, repeat_row, luma_in, chroma_in);
-        end
-        row++;
-      end
+      run_frame(widths[w]);
     end
+    step();
+
+    // a reset between lines, then a frame that starts from nothing stored
+    reset = 1'b1;
+    repeat (3) @(negedge clk);
+    reset = 1'b0;
+    last_valid = 1'b0;
+    run_frame(8);
+    step();
 
     $display("%0d stall cycles", stalls);
     $display("%0d passed, %0d failed", checks - failures, failures);

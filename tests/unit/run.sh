@@ -24,7 +24,7 @@ for name in $names; do
     sram) sources="rtl/models/fakeram7_256x256.sv rtl/models/fakeram7_256x32.sv rtl/cup_sram_256x256.sv rtl/cup_sram_256x32.sv" ;;
     ring) sources="rtl/cup_pkg.sv rtl/cup_sync.sv rtl/cup_reset.sv rtl/cup_ring.sv rtl/cup_config.sv" ;;
     reset) sources="rtl/cup_sync.sv rtl/cup_reset.sv" ;;
-    linebuf) sources="rtl/cup_pkg.sv rtl/models/fakeram7_256x256.sv rtl/models/fakeram7_256x32.sv rtl/cup_sram_256x256.sv rtl/cup_sram_256x32.sv rtl/cup_clock_gate.sv rtl/cup_linebuf.sv $build/clock_gate_cells.v" ;;
+    linebuf) sources="rtl/cup_pkg.sv rtl/models/fakeram7_256x256.sv rtl/models/fakeram7_256x32.sv rtl/cup_sram_256x256.sv rtl/cup_sram_256x32.sv rtl/cup_clock_gate.sv rtl/cup_linebuf_bank.sv rtl/cup_linebuf.sv $build/clock_gate_cells.v" ;;
     *) echo "unknown bench $name"; failed=$((failed + 1)); continue ;;
   esac
   log=$build/$name.log
