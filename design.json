@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload +status=0 +min_pixels_per_kcycle=2000",
       "+test=stalls +in_idle=10 +out_idle=20 +slot_stalls +seed=1 +status=0",
-      "+test=widths +status=0",
+      "+test=widths +out_idle=15 +seed=7 +status=0",
       "+test=frames +out_idle=10 +seed=2 +status=0",
       "+test=config +status=0",
       "+test=transfer +status=0",

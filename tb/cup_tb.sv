@@ -543,10 +543,11 @@ module cup_tb;
     bit poke;
     int waited = 0;
 
-    // commits and shifts are offered throughout, and must be ignored, unless a transfer is in flight
+    // commits and shifts are offered throughout, and must be ignored, unless a transfer is in flight;
+    // they go on for the four edges after the pin rises, while the port flops are still held
     poke = ring_pending === 1'b0;
     rst_ring_n = 1'b0;
-    for (int step = 0; step < RING_RESET_CYCLES + 2; step++) begin
+    for (int step = 0; step < RING_RESET_CYCLES + 4; step++) begin
       if (step == RING_RESET_CYCLES) rst_ring_n = 1'b1;
       ring_commit = poke;
       ring_shift = poke;
