@@ -47,8 +47,8 @@ module cup_output
     for (int i = 0; i < DEPTH; i++) begin
       hold_full[i] = full[i] | (push & ((i == 0) | full[(i == 0) ? 0 : i - 1]));
       pop_full[i] = moved[i] | (push & ((i == 0) | moved[(i == 0) ? 0 : i - 1]));
-      hold_entry[i] = full[i] ? entry[i] : incoming;
-      pop_entry[i] = moved[i] ? entry[(i < DEPTH - 1) ? i + 1 : i] : incoming;
+      hold_entry[i] = (full[i] | ~push) ? entry[i] : incoming;
+      pop_entry[i] = moved[i] ? entry[(i < DEPTH - 1) ? i + 1 : i] : (push ? incoming : entry[i]);
     end
   end
 
@@ -62,12 +62,18 @@ module cup_output
     end
   end
 
+  // an entry loads only on a push, and its flags are cleared by the reset, so that vout_sof and
+  // vout_eol are known from reset on even while the pipeline behind still holds unknown tags
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (pop) begin
         entry[i] <= pop_entry[i];
       end else begin
         entry[i] <= hold_entry[i];
+      end
+      if (port_reset) begin
+        entry[i].sof <= 1'b0;
+        entry[i].eol <= 1'b0;
       end
     end
   end
