@@ -2,4 +2,5 @@
 if {[info exists ::env(STAGE_CHECKS)] && $::env(STAGE_CHECKS) ne ""} {
   check_run $::env(STAGE_CHECKS)
 }
+source [file join [file dirname [info script]] pnr_hooks.tcl]
 source $::env(STAGE_SCRIPT)
