@@ -44,3 +44,11 @@ proc save_stage {name} {
     write_db $::results_dir/$name.odb
     write_def $::results_dir/$name.def
 }
+
+# options that only the router takes, empty in plain OpenROAD
+proc tool_options {name} {
+    if {[llength [info commands $name]]} {
+        return [$name]
+    }
+    return {}
+}

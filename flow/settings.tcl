@@ -83,3 +83,40 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* ICG*}
+
+# fast corner, for hold
+set fast_libs {}
+foreach vt {L SL} {
+    lappend fast_libs \
+        $lib_dir/asap7sc7p5t_AO_${vt}VT_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_FF_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}VT_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
+}
+lappend fast_libs $lib_dir/$wide_master.lib $lib_dir/$narrow_master.lib
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# clock tree
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 35
+set clock_cluster_size 24
+set clock_cluster_span 14.0
+set clock_leaf_gate ICGx4_ASAP7_75t_L
+set clock_leaf_buffer BUFx6f_ASAP7_75t_L
+# Lead of the SRAM clocks asked of the tree in ps. It is set by trial, because the fast corner keeps only a
+# little over half of it and the specification asks 25 ps there.
+set sram_clock_lead [dict create $wide_master 58 $narrow_master 55]
+set clock_trunk_layers M6-M7
+
+# post-tree repair
+set setup_margin 5
+set hold_margin 10
+
+# routing
+set route_layer_adjustment 0.25
+set route_iterations 64
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

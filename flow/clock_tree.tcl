@@ -1,0 +1,146 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+
+open_corners 9_placed 0
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+proc clock_loads {net} {
+    lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+# Sinks are halved across the longer side of their box until each cluster is small in count and in span.
+proc leaf_clusters {iterms size span} {
+    set points [lmap iterm $iterms {concat [[$iterm getInst] getLocation] [list $iterm]}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $size && max($width, $height) <= $span} {
+        return [list $iterms]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    set lower [lmap point [lrange $sorted 0 $half-1] {lindex $point 2}]
+    set upper [lmap point [lrange $sorted $half end] {lindex $point 2}]
+    concat [leaf_clusters $lower $size $span] [leaf_clusters $upper $size $span]
+}
+
+proc place_at_centre {inst iterms} {
+    set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setPlacementStatus PLACED
+}
+
+proc move_loads {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# gate clones, one for each leaf cluster
+set gate_master [[ord::get_db] findMaster $clock_leaf_gate]
+set cluster_span [expr {round($clock_cluster_span * [$block getDbUnitsPerMicron])}]
+set clones 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    $gate swapMaster $gate_master
+    set gated [[$gate findITerm GCLK] getNet]
+    set clusters [leaf_clusters [clock_loads $gated] $clock_cluster_size $cluster_span]
+    place_at_centre $gate [lindex $clusters 0]
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+        incr index
+        set clone [odb::dbInst_create $block $gate_master [$gate getName]_leaf$index]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set leaf_net [odb::dbNet_create $block [$gated getName]_leaf$index]
+        $leaf_net setSigType CLOCK
+        [$clone findITerm GCLK] connect $leaf_net
+        move_loads $cluster $leaf_net
+        place_at_centre $clone $cluster
+        incr clones
+    }
+}
+
+# Registers on the free clock get a buffer at the level of the gates, so both kinds of leaf see one cell.
+# The SRAM clock pins and the gate inputs stay on the root net as sinks of the tree.
+set buffer_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set root [[$block findBTerm clk] getNet]
+set registers [lmap iterm [clock_loads $root] {
+    expr {[[[$iterm getInst] getMaster] isBlock] || [string match ICG* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+}]
+set free 0
+foreach cluster [leaf_clusters $registers $clock_cluster_size $cluster_span] {
+    set buffer [odb::dbInst_create $block $buffer_master clock_leaf_buffer_$free]
+    [$buffer findITerm A] connect $root
+    set leaf_net [odb::dbNet_create $block clock_leaf_$free]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf_net
+    move_loads $cluster $leaf_net
+    place_at_centre $buffer $cluster
+    incr free
+}
+global_connect
+detailed_placement
+puts "clock tree: $clones gate clones, $free matched leaf buffers"
+
+# The SRAMs take hold from their interface registers by an early clock. The latency asked here is built
+# into the tree as skew where the router offers it, and then taken off the constraints again.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $sram_clock_lead $master]} {
+        set_clock_latency [expr {-[dict get $sram_clock_lead $master]}] [get_pins [$inst getName]/clk]
+    }
+}
+
+# The tree is built to the gate and buffer inputs, and the leaf nets behind them stay as placed.
+clock_tree_synthesis \
+    -clk_nets [list [[$block findBTerm clk] getNet] [[$block findBTerm ring_clk] getNet]] \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size \
+    {*}[tool_options clock_tree_options]
+
+# trunk from the clk pin up to the first branch of the tree
+set net [[$block findBTerm clk] getNet]
+set trunk [list $net]
+while {[llength [set loads [clock_loads $net]]] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    lappend trunk $net
+}
+
+# The trunk crosses half the block, so it is held to the two upper signal layers at double width and spacing.
+create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2 M8:M9 *1} -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
+foreach net $trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+if {[llength [info commands hold_nets_to_layers]]} {
+    hold_nets_to_layers $clock_trunk_layers [get_nets [lmap net $trunk {$net getName}]]
+}
+puts "clock tree: trunk of [llength $trunk] nets, [join [lmap net $trunk {$net getName}] {, }]"
+
+# Port budgets follow the tree, so the constraints are read again with the clocks propagated.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# post-tree repair
+# Every gate clone loads scan_en, which is held by case analysis and would otherwise keep all its loads.
+repair_design {*}[tool_options repair_design_options]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+report_corners 10_clock_tree
+
+save_stage 10_clock_tree
