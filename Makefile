@@ -10,7 +10,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: tools-present all synth floorplan place cts route final equiv bench early floorplan-check ci signoff clean FORCE
+.PHONY: tools-present all synth floorplan place cts route final views clock-report equiv bench early floorplan-check ci signoff clean FORCE
 
 all: final
 
@@ -49,11 +49,11 @@ export FLOW_RESULTS := $(BUILD)/flow
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_THREADS := $(PNR_THREADS)
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES) $(TOOLS_DIR)/pnr_stage.tcl $(TOOLS_DIR)/pnr_hooks.tcl
 
-# $(call flow_stage,STAGE,INPUT,SCRIPT,MORE_OUTPUTS)
+# $(call flow_stage,STAGE,INPUT,SCRIPT,MORE_OUTPUTS,MORE_INPUTS)
 define flow_stage
-$(FLOW_RESULTS)/$(1).sha256: $(2) $(FLOW_COMMON) flow/$(3).tcl FORCE
+$(FLOW_RESULTS)/$(1).sha256: $(2) $(FLOW_COMMON) flow/$(3).tcl $(5) FORCE
 	$$(call stamp,$$(PNR_VERSION))
 
 $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(1).def $(4) &: $(FLOW_RESULTS)/$(1).sha256
@@ -69,9 +69,14 @@ $(eval $(call flow_stage,6_power_grid,$(FLOW_RESULTS)/5_taps.odb,power_grid))
 $(eval $(call flow_stage,7_global_place,$(FLOW_RESULTS)/6_power_grid.odb,global_place))
 $(eval $(call flow_stage,8_scan_stitch,$(FLOW_RESULTS)/7_global_place.odb,scan_stitch))
 $(eval $(call flow_stage,9_placed,$(FLOW_RESULTS)/8_scan_stitch.odb,repair_place,$(FLOW_RESULTS)/9_placed.v))
-$(eval $(call flow_stage,10_cts,$(FLOW_RESULTS)/9_placed.odb,cts))
-$(eval $(call flow_stage,11_route,$(FLOW_RESULTS)/10_cts.odb,route))
-$(eval $(call flow_stage,12_final,$(FLOW_RESULTS)/11_route.odb,final))
+
+# clock tree to final database, timed at the slow and fast corners
+CORNERS_TCL := flow/corners.tcl
+$(eval $(call flow_stage,10_clock_tree,$(FLOW_RESULTS)/9_placed.odb,clock_tree,,$(CORNERS_TCL)))
+$(eval $(call flow_stage,11_global_route,$(FLOW_RESULTS)/10_clock_tree.odb,global_route,,$(CORNERS_TCL)))
+$(eval $(call flow_stage,12_detailed_route,$(FLOW_RESULTS)/11_global_route.odb,detailed_route,,$(CORNERS_TCL)))
+$(eval $(call flow_stage,13_fill,$(FLOW_RESULTS)/12_detailed_route.odb,fill,,$(CORNERS_TCL)))
+$(eval $(call flow_stage,14_final,$(FLOW_RESULTS)/13_fill.odb,final,$(FLOW_RESULTS)/14_final.v $(FLOW_RESULTS)/14_final.spef,$(CORNERS_TCL)))
 
 floorplan: $(FLOW_RESULTS)/6_power_grid.odb
 
@@ -80,17 +85,33 @@ PLACE_NETLIST := $(FLOW_RESULTS)/9_placed.v
 
 place: $(PLACE_DEF) $(PLACE_NETLIST)
 
-cts: $(FLOW_RESULTS)/10_cts.odb
+cts: $(FLOW_RESULTS)/10_clock_tree.odb
 
-route: $(FLOW_RESULTS)/11_route.odb
+route: $(FLOW_RESULTS)/12_detailed_route.odb
 
-FINAL_DEF := $(FLOW_RESULTS)/12_final.def
-FINAL_GDS := $(FLOW_RESULTS)/12_final.gds
+FINAL_DEF := $(FLOW_RESULTS)/14_final.def
+FINAL_GDS := $(FLOW_RESULTS)/14_final.gds
 
 $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(FINAL_DEF) $@
 
 final: $(FINAL_DEF) $(FINAL_GDS)
+
+# hand-off views, each corner's timing model written in a session of its own
+VIEWS_DIR := $(FLOW_RESULTS)/views
+VIEW_INPUTS := $(FLOW_RESULTS)/14_final.odb $(FINAL_GDS) flow/views.tcl $(FLOW_COMMON)
+
+$(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: $(VIEW_INPUTS)
+	VIEW_CORNER=slow $(call run_pnr_step,flow/views.tcl,views_slow)
+
+$(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEW_INPUTS)
+	VIEW_CORNER=fast $(call run_pnr_step,flow/views.tcl,views_fast)
+
+views: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
+
+# clock tree figures of the final layout
+clock-report: $(FLOW_RESULTS)/14_final.odb flow/report_clock.tcl
+	$(call run_pnr_step,flow/report_clock.tcl,clock_report)
 
 # equivalence of the placed netlist with the RTL, with scan held off and its outputs taken away
 EQUIV_DIR := $(BUILD)/equiv
@@ -103,7 +124,7 @@ equiv: $(PLACE_NETLIST) $(SYNTH_NETLIST)
 
 # sign-off runs
 bench:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/$(TOP).bench
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench
 
 early: $(PLACE_DEF)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACE_DEF)
@@ -113,8 +134,113 @@ floorplan-check: $(PLACE_DEF)
 
 ci: tools-present bench place equiv early floorplan-check
 
+# the own checks run even when the sign-off run fails, and either failure fails the target
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+	status=0; signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).bench build/signoff/$(TOP).early
+
+# the project's own checks, for what the sign-off command does not measure
+include $(TOOLS_DIR)/simulate.mk
+
+.PHONY: own-checks own-checks-selftest scan-shift xcheck clock-check cell-check read-port-check
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_THREADS := 4
+SCAN_NETLIST ?= $(FLOW_RESULTS)/14_final.v
+SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+CHECK_DEF ?= $(FINAL_DEF)
+CHECK_SPEF ?= $(FLOW_RESULTS)/14_final.spef
+CHECK_SDC ?=
+CHECK_TREE ?= 1
+CHECK_MODES := func shift
+CHECK_CORNERS := SS TT FF
+CELL_MODELS = $(CHECK_DIR)/cell_models.v
+MACRO_MODEL_FILES := $(shell python3 -c 'import json; print(" ".join(f for m in json.load(open("design.json"))["macros"] for f in m["model"]))')
+OWN_CHECKS := scan-shift xcheck clock-check cell-check read-port-check
+
+# $(call check_layout,SCRIPT,MODE,CORNER,OUT)
+check_layout = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK_SDC) CHECK_TREE=$(CHECK_TREE) \
+    CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_THREADS=$(CHECK_THREADS) CHECK_REPORT=$(4).txt \
+    openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/$(1).tcl > $(4).log 2>&1 \
+    || { grep -E '^(FAIL|Error|\[ERROR)' $(4).log | head -20; false; }
+
+own-checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $@
+
+scan-shift: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS) tb/cup_scan_tb.sv scripts/scan_chain_include.py
+	rm -rf $(CHECK_DIR)/scan && mkdir -p $(CHECK_DIR)/scan
+	python3 scripts/scan_chain_include.py $(SCAN_CHAINS) $(SCAN_NETLIST) $(CHECK_DIR)/scan/scan_chains.svh
+	$(call simulate,cup_scan_tb,$(CELL_MODELS) $(MACRO_MODEL_FILES) $(SCAN_NETLIST) tb/cup_scan_tb.sv,$(CHECK_DIR)/scan,SCAN SHIFT PASS)
+	grep '^chain' $(CHECK_DIR)/scan/sim.log
+
+xcheck: $(CELL_MODELS) $(RTL_FILES) $(MACRO_MODEL_FILES) tb/cup_xcheck_tb.sv
+	rm -rf $(CHECK_DIR)/xcheck && mkdir -p $(CHECK_DIR)/xcheck
+	$(call simulate,cup_xcheck_tb,$(CELL_MODELS) $(MACRO_MODEL_FILES) $(RTL_FILES) tb/cup_xcheck_tb.sv,$(CHECK_DIR)/xcheck,XCHECK PASS)
+	grep '^xcheck' $(CHECK_DIR)/xcheck/sim.log
+
+clock-check: $(CHECK_DEF) $(CHECK_SPEF) scripts/check_clocks.tcl scripts/open_layout.tcl
+	rm -rf $(CHECK_DIR)/clocks && mkdir -p $(CHECK_DIR)/clocks
+	status=0; \
+	for mode in $(CHECK_MODES); do \
+	    for corner in $(CHECK_CORNERS); do \
+	        $(call check_layout,check_clocks,$$mode,$$corner,$(CHECK_DIR)/clocks/$${mode}_$$corner) || status=1; \
+	    done; \
+	done; \
+	cat $(CHECK_DIR)/clocks/*.txt 2> /dev/null || true; \
+	exit $$status
+
+cell-check: $(CHECK_DEF) scripts/check_cells.tcl
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DEF=$(CHECK_DEF) CHECK_REPORT=$(CHECK_DIR)/cells.txt openroad -exit -no_splash -threads $(CHECK_THREADS) \
+	    scripts/check_cells.tcl > $(CHECK_DIR)/cells.log 2>&1 || { tail -5 $(CHECK_DIR)/cells.log; false; }
+	cat $(CHECK_DIR)/cells.txt
+
+read-port-check: $(CHECK_DEF) $(CHECK_SPEF) scripts/check_read_ports.tcl scripts/open_layout.tcl
+	@mkdir -p $(CHECK_DIR)
+	$(call check_layout,check_read_ports,func,SS,$(CHECK_DIR)/read_ports)
+	cat $(CHECK_DIR)/read_ports.txt
+
+# Each check runs once on a faulty copy of its input and must fail there with the expected message.
+SELFTEST_DIR := $(CHECK_DIR)/selftest
+
+own-checks-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_DEF) scripts/bad_inputs.py
+	rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
+	python3 scripts/bad_inputs.py broken-chain $(SCAN_CHAINS) $(SCAN_NETLIST) $(SELFTEST_DIR)/broken_chain.v
+	if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SELFTEST_DIR)/broken_chain.v \
+	    CHECK_DIR=$(SELFTEST_DIR) > $(SELFTEST_DIR)/scan.log 2>&1; then echo "scan shift passed a broken chain"; false; fi
+	grep -m1 'chain 2: .* flops long' $(SELFTEST_DIR)/scan/sim.log
+	python3 scripts/bad_inputs.py undriven-output rtl/$(TOP).sv $(SELFTEST_DIR)/$(TOP).sv
+	if $(MAKE) --no-print-directory xcheck RTL_FILES="$(patsubst rtl/$(TOP).sv,$(SELFTEST_DIR)/$(TOP).sv,$(RTL_FILES))" \
+	    CHECK_DIR=$(SELFTEST_DIR) > $(SELFTEST_DIR)/xcheck.log 2>&1; then echo "xcheck passed an undriven output"; false; fi
+	grep -m1 'ring_pending [xz]' $(SELFTEST_DIR)/xcheck/sim.log
+	python3 scripts/bad_inputs.py unclocked-sram $(CHECK_DEF) $(SELFTEST_DIR)/unclocked_sram.def
+	if $(MAKE) --no-print-directory clock-check CHECK_DEF=$(SELFTEST_DIR)/unclocked_sram.def CHECK_MODES=func \
+	    CHECK_CORNERS=FF CHECK_DIR=$(SELFTEST_DIR) > $(SELFTEST_DIR)/clocks.log 2>&1; then echo "clock check passed an unclocked SRAM"; false; fi
+	grep -m1 'FAIL .* without a clock arrival: .*u_ram/clk' $(SELFTEST_DIR)/clocks/func_FF.txt
+	python3 scripts/bad_inputs.py all-slvt $(CHECK_DEF) $(SELFTEST_DIR)/all_slvt.def
+	if $(MAKE) --no-print-directory cell-check CHECK_DEF=$(SELFTEST_DIR)/all_slvt.def \
+	    CHECK_DIR=$(SELFTEST_DIR) > $(SELFTEST_DIR)/cells.log 2>&1; then echo "cell check passed an SLVT layout"; false; fi
+	grep -m1 'FAIL SLVT share' $(SELFTEST_DIR)/cells.txt
+	python3 scripts/bad_inputs.py short-period $(FUNC_SDC) $(SELFTEST_DIR)/func.sdc
+	cp constraints/common.sdc $(SELFTEST_DIR)/
+	if $(MAKE) --no-print-directory read-port-check CHECK_SDC=$(SELFTEST_DIR)/func.sdc \
+	    CHECK_DIR=$(SELFTEST_DIR) > $(SELFTEST_DIR)/read_ports.log 2>&1; then echo "read-port check passed a short period"; false; fi
+	grep -m1 'FAIL read port' $(SELFTEST_DIR)/read_ports.txt
+	@echo "own-checks-selftest: every check failed on its faulty input"
+
+# unit benches and the model's self-test, outside sign-off
+.PHONY: unit
+unit:
+	python3 -m unittest discover -s tests/model
+	tests/unit/run.sh build/unit
+	tests/unit/datapath/run.sh build/unit/datapath
+	verilator --binary --timing -j 4 --top-module cup_sram_tb -Mdir build/unit/sram tb/cup_sram_tb.sv \
+	    rtl/cup_sram_256x256.sv rtl/cup_sram_256x32.sv rtl/models/fakeram7_256x256.sv rtl/models/fakeram7_256x32.sv
+	build/unit/sram/Vcup_sram_tb

@@ -3,8 +3,28 @@ design = "design.json"
 
 [files]
 synth = "build/hyannis_cup/synth/hyannis_cup.v"
-def = "build/hyannis_cup/flow/12_final.def"
-gds = "build/hyannis_cup/flow/12_final.gds"
+def = "build/hyannis_cup/flow/14_final.def"
+gds = "build/hyannis_cup/flow/14_final.gds"
+
+# The chip feeds each rail through bumps about 43 um apart, which land on every other M9 strap of the block.
+[power]
+mode = "func"
+sources.VDD = [
+    ["M9", 7.36, 32.4], ["M9", 7.36, 75.6], ["M9", 7.36, 118.8],
+    ["M9", 50.56, 32.4], ["M9", 50.56, 75.6], ["M9", 50.56, 118.8],
+    ["M9", 93.76, 32.4], ["M9", 93.76, 75.6], ["M9", 93.76, 118.8],
+    ["M9", 136.96, 32.4], ["M9", 136.96, 75.6], ["M9", 136.96, 118.8],
+    ["M9", 180.16, 32.4], ["M9", 180.16, 75.6], ["M9", 180.16, 118.8],
+    ["M9", 223.36, 32.4], ["M9", 223.36, 75.6], ["M9", 223.36, 118.8],
+]
+sources.VSS = [
+    ["M9", 4.16, 32.4], ["M9", 4.16, 75.6], ["M9", 4.16, 118.8],
+    ["M9", 47.36, 32.4], ["M9", 47.36, 75.6], ["M9", 47.36, 118.8],
+    ["M9", 90.56, 32.4], ["M9", 90.56, 75.6], ["M9", 90.56, 118.8],
+    ["M9", 133.76, 32.4], ["M9", 133.76, 75.6], ["M9", 133.76, 118.8],
+    ["M9", 176.96, 32.4], ["M9", 176.96, 75.6], ["M9", 176.96, 118.8],
+    ["M9", 220.16, 32.4], ["M9", 220.16, 75.6], ["M9", 220.16, 118.8],
+]
 
 [[mode]]
 name = "func"
@@ -77,3 +97,7 @@ reason = "handshake request and acknowledge levels and the status bits, each thr
 scheme = "qualified"
 from = ["u_ring.holding"]
 reason = "the core reads the holding register only while the synchronized request is high and the acknowledge is low"
+
+[[retimed]]
+registers = ["u_tensor.*", "u_classifier.*"]
+reason = "synthesis merges and recodes the sign and cross-product registers of the tensor and the boundary products of the classifier, so their next states have no one-to-one partner; the equivalence proof of the placed netlist against the RTL covers them, and the random runs cover what they feed"

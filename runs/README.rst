@@ -1,0 +1,43 @@
+Layout runs
+===========
+
+Each run takes the placed database through the clock tree, global and
+detailed routing, fill and the final extraction. Slacks are the flow's own
+figures on the extracted final layout, setup at the slow corner and hold at
+the fast one, with the uncertainties of the constraints. Where a sign-off run
+was made, its figures follow in brackets. Overflow is the count of global
+routing edges over the adjusted capacity after the last repair, none of
+which was over the real track count. DRC counts the router's markers, and in
+brackets the markers of the kit's deck that stock blocks do not have. Area
+is the design area with macros and taps, without fill.
+
+==================  ======  ==========  ========  =======  ==========  ========  =========  ========
+run                 cells   stage       WNS (ps)  TNS      hold (ps)   overflow  DRC        area
+                                                  (ps)                                      (um2)
+==================  ======  ==========  ========  =======  ==========  ========  =========  ========
+plain_tree          31,413  GDS         +54.4     0        +6.2        20        2 (165)    18,217
+                                        (+60.3)            (+6.2)
+gate_clones         31,413  GDS         +25.5     0        +9.6        18        2          18,345
+bank_registers      37,969  GDS         +27.9     0        +8.5        3         2          not kept
+lead_55_50          37,969  GDS         +27.0     0        +8.7        1         2          19,722
+lead_62_58          37,969  GDS         +19.6     0        +8.4        14        2          19,694
+lead_58_55          37,969  GDS         +24.4     0        +9.1        10        2 (220)    19,662
+                                        (+28.1)            (+8.9)
+output_entries      37,744  GDS         +48.3     0        +9.1        1         2 (206)    19,712
+                                        (+55.4)            (+8.9)
+==================  ======  ==========  ========  =======  ==========  ========  =========  ========
+
+The cell counts are those of synthesis. The first two runs used the netlist
+before each line-buffer bank got its own registers in its macro channel, and
+output_entries the netlist after the output entries were changed to load only
+on a push. The runs bank_registers, lead_58_55 and output_entries were made
+through make in the project's build folder, plain_tree in that folder one
+stage at a time, and the others in a scratch folder with the same scripts. The
+clock figures of every run are in the record of the clock tree, and
+output_entries is the current database.
+
+Two records go with the table. First routed database covers plain_tree and
+its sign-off run. Clock tree structure and SRAM lead covers the other runs.
+
+.. image:: final_layout.png
+   :alt: routed lead_58_55 layout, macros along the north edge
