@@ -712,3 +712,14 @@ free branches are equal by construction.
 
 Flops and clock buffers are LVT. SLVT is used only where a path needs it,
 at most 25% of the cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that made the output entries load only on
+a push (72e86d3). On it the last full sign-off run (run output_entries of the run records)
+passed every bench run, coverage (99.7% of lines and 98.5% of branches) and
+the mutant bars (30 of 30 mutants caught overall and 18 of 20 in control
+logic), and the unit benches pass. From here on an RTL change needs a reason
+from a report, a review or a failing test, and the change and its reason
+are recorded in the run records.
