@@ -100,7 +100,7 @@ foreach slot $macro_row_order {
         }
         stack {
             place_one [lindex $narrow [lindex $banks 0]] $x [expr {$core_top - $narrow_height}] $orient
-            place_one [lindex $narrow [lindex $banks 1]] $x $wide_y $orient
+            place_one [lindex $narrow [lindex $banks 1]] $x [expr {$wide_y - $stack_gap}] $orient
             set x [expr {$x + $narrow_width}]
         }
         channel {

@@ -19,8 +19,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The default via arrays between M6 and M7, and between M8 and M9, break the cut spacing of the kit's deck,
-# so both connections get an explicit cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# so both connections get an explicit cut pitch. The M5 to M8 stacks are also cut to a few rows, because
+# their M6 pads take the height of the via array and the deck allows M6 no taller than 0.64 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $via_stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grid: M5 straps across each macro reach its M4 supply pins
@@ -28,7 +29,7 @@ foreach master [list $wide_master $narrow_master] {
     define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
     add_pdn_stripe -grid $master -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_macro_pitch -offset 1.0
     add_pdn_connect -grid $master -layers {M4 M5}
-    add_pdn_connect -grid $master -layers {M5 M8} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid $master -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $via_stack_rows
 }
 
 pdngen

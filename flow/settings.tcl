@@ -36,6 +36,10 @@ set tap_distance 25
 
 # macros
 set macro_halo 2.0
+# The two 256x32 macros of a stack must not abut, because rd_out[0] of the upper one then lies 0.048 um from
+# the M4 obstruction of the lower one. The gap is 2.16 um so that the lower macro keeps its pins on the M4
+# tracks (0.048 um) while it stays on the row grid (0.27 um).
+set stack_gap 2.16
 set channel_density 0.5
 set channel_logic_factor 1.6
 set channel_min_width 10.0
@@ -75,8 +79,9 @@ set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_macro_pitch 2.7
-set upper_width 1.6
-set upper_pitch 21.6
+set via_stack_rows 8
+set upper_width 1.8
+set upper_pitch 10.8
 
 # placement
 set signal_layers M2-M7

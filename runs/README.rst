@@ -25,19 +25,22 @@ lead_58_55          37,969  GDS         +24.4     0        +9.1        10       
                                         (+28.1)            (+8.9)
 output_entries      37,744  GDS         +48.3     0        +9.1        1         2 (206)    19,712
                                         (+55.4)            (+8.9)
+grid_and_stacks     37,744  GDS         +26.7     0        +6.7        2         0 (0)      19,779
+                                        (+38.2)            (+8.8)
 ==================  ======  ==========  ========  =======  ==========  ========  =========  ========
 
 The cell counts are those of synthesis. The first two runs used the netlist
 before each line-buffer bank got its own registers in its macro channel, and
 output_entries the netlist after the output entries were changed to load only
-on a push. The runs bank_registers, lead_58_55 and output_entries were made
-through make in the project's build folder, plain_tree in that folder one
-stage at a time, and the others in a scratch folder with the same scripts. The
-clock figures of every run are in the record of the clock tree, and
-output_entries is the current database.
+on a push. The runs bank_registers, lead_58_55, output_entries and
+grid_and_stacks were made through make in the project's build folder,
+plain_tree in that folder one stage at a time, and the others in a scratch
+folder with the same scripts. The clock figures of the earlier runs are in
+the record of the clock tree, and grid_and_stacks is the current database.
 
-Two records go with the table. First routed database covers plain_tree and
-its sign-off run. Clock tree structure and SRAM lead covers the other runs.
+Three records go with the table. First routed database covers plain_tree
+and its sign-off run. Clock tree structure and SRAM lead covers the runs up to
+output_entries. SRAM stack gap and power grid covers grid_and_stacks.
 
 .. image:: final_layout.png
    :alt: routed lead_58_55 layout, macros along the north edge
