@@ -26,6 +26,14 @@ synthesize = $(SYNTH) --run-record $(3)/run.json $(TOOLS_DIR)/synth.tcl $(1) $(2
 # and the swapped scan flops are timed again only after placement
 PNR_CHECKS := clocked
 PNR_CHECKS_9_placed := placement power_grid clocked timed setup
+PNR_CHECKS_10_clock_tree := placement power_grid clocked timed setup hold limits
+PNR_CHECKS_11_global_route := placement power_grid clocked timed setup hold limits
+# Detailed routing and fill time the design on no wires, where hold reads up to 11 ps short, so slack and
+# limits are judged on global-route estimates before them and on extracted wires after. The kit has no
+# antenna rules.
+PNR_CHECKS_12_detailed_route := placement power_grid routed route_violations clocked timed
+PNR_CHECKS_13_fill := placement power_grid routed route_violations clocked timed
+PNR_CHECKS_14_final := placement power_grid routed route_violations clocked timed setup hold limits
 
 # $(call run_pnr_step,SCRIPT,STAGE)
 run_pnr_step = STAGE_SCRIPT=$(1) STAGE_CHECKS="$(or $(PNR_CHECKS_$(2)),$(PNR_CHECKS))" \
