@@ -106,13 +106,15 @@ Plan review
      - serious
      - The offset is stated at FF (at least 25 ps) and the registers' own
        skew target is 35 ps.
-     - hold at FF at sign-off (not yet run)
+     - hold at FF at sign-off (+8.8 ps) and the own clock check (SRAM lead
+       at FF at least 26.8 ps), run grid_and_stacks
    * - BU-2
      - The tree builder does not balance gated and free branches.
      - serious
      - Clock gates at one fixed level with matched buffers for free
        clusters.
-     - clock tree skew report (not yet run)
+     - the own clock check (70.3 ps over every sink at SS) and sign-off's
+       register skew (21.6 ps), run grid_and_stacks
    * - BU-3
      - The cell estimate was 20% low and utilization was defined at two
        moments.

@@ -29,6 +29,14 @@ grid_and_stacks     37,744  GDS         +26.7     0        +6.7        2        
                                         (+38.2)            (+8.8)
 ==================  ======  ==========  ========  =======  ==========  ========  =========  ========
 
+The trial placements before any of these runs (trial_n8 and trial_n12) are
+in their own record: +43.5 and +48.9 ps of setup slack at placement with
+ideal clocks, and no negative slack. The full sign-off run on
+grid_and_stacks, made again on the committed sources with ``--record``,
+ended SIGNOFF PASS (28 checks passed, six not applicable). The project's own
+clock check then measured 371.6 ps of insertion delay at SS against the
+limit of 350 ps, so the block is not yet signed off (signoff/pending).
+
 The cell counts are those of synthesis. The first two runs used the netlist
 before each line-buffer bank got its own registers in its macro channel, and
 output_entries the netlist after the output entries were changed to load only
@@ -38,9 +46,11 @@ plain_tree in that folder one stage at a time, and the others in a scratch
 folder with the same scripts. The clock figures of the earlier runs are in
 the record of the clock tree, and grid_and_stacks is the current database.
 
-Three records go with the table. First routed database covers plain_tree
+Five records go with the table. Trial netlist through placement covers
+trial_n8 and trial_n12, and RTL changes after the first layout gives the
+reasons for the three RTL changes. First routed database covers plain_tree
 and its sign-off run. Clock tree structure and SRAM lead covers the runs up to
 output_entries. SRAM stack gap and power grid covers grid_and_stacks.
 
 .. image:: final_layout.png
-   :alt: routed lead_58_55 layout, macros along the north edge
+   :alt: routed grid_and_stacks layout, macros along the north edge
