@@ -98,7 +98,8 @@ foreach entry $placed {
     set inst [lindex $entry 2]
     set box [$inst getBBox]
     set top_flush [expr {[$box yMax] == [$core yMax]}]
-    set stacked_under [expr {[string match *$narrow_master* [[$inst getMaster] getName]] && [$box yMin] == [$core yMax] - [$box getDY] * 2}]
+    set gap [expr {round($stack_gap * $dbu)}]
+    set stacked_under [expr {[string match *$narrow_master* [[$inst getMaster] getName]] && [$box yMax] == [$core yMax] - [$box getDY] - $gap}]
     if {!$top_flush && !$stacked_under} {
         set row_ok 0
         lappend problems "[$inst getName] is not flush with the north edge"
