@@ -65,3 +65,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 2000
+
+# Outline at RTL freeze: 54% starting utilization of the frozen netlist's cells, taps and macros, 1.6:1.
+[[goal]]
+figure = "die_area_um2"
+max = 37250
