@@ -10,7 +10,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: tools-present all synth floorplan place cts route final views clock-report equiv bench early floorplan-check ci signoff clean FORCE
+.PHONY: tools-present all synth floorplan place cts route final views views-commit clock-report equiv bench early floorplan-check ci signoff clean FORCE
 
 all: final
 
@@ -99,15 +99,29 @@ final: $(FINAL_DEF) $(FINAL_GDS)
 
 # hand-off views, each corner's timing model written in a session of its own
 VIEWS_DIR := $(FLOW_RESULTS)/views
-VIEW_INPUTS := $(FLOW_RESULTS)/14_final.odb $(FINAL_GDS) flow/views.tcl $(FLOW_COMMON)
+
+$(VIEWS_DIR)/inputs.sha256: $(FLOW_RESULTS)/14_final.odb $(FLOW_RESULTS)/14_final.spef $(FINAL_GDS) flow/views.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+VIEW_INPUTS := $(VIEWS_DIR)/inputs.sha256
 
 $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: $(VIEW_INPUTS)
 	VIEW_CORNER=slow $(call run_pnr_step,flow/views.tcl,views_slow)
 
+$(VIEWS_DIR)/$(TOP)_typical.lib: $(VIEW_INPUTS)
+	VIEW_CORNER=typical $(call run_pnr_step,flow/views.tcl,views_typical)
+
 $(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEW_INPUTS)
 	VIEW_CORNER=fast $(call run_pnr_step,flow/views.tcl,views_fast)
 
-views: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
+VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_typical.lib $(TOP)_fast.lib
+
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+
+# The LEF and Liberty views are committed, and sign-off holds them to the ones built again.
+views-commit: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
 
 # clock tree figures of the final layout
 clock-report: $(FLOW_RESULTS)/14_final.odb flow/report_clock.tcl

@@ -100,6 +100,9 @@ foreach vt {L SL} {
         $lib_dir/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
 }
 lappend fast_libs $lib_dir/$wide_master.lib $lib_dir/$narrow_master.lib
+
+# typical corner, for the hand-off views only
+set typical_libs [lmap lib $slow_libs {string map {_SS_ _TT_} $lib}]
 set rc_rules $platform_dir/rcx_patterns.rules
 
 # clock tree
