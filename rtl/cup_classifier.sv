@@ -191,6 +191,15 @@ module cup_classifier
     end
   end
 
+  // Codes from NUM_DIRECTIONS up have no column in the tap file. Unknown codes before the first load are left to
+  // the four-state checks.
+  if (NUM_DIRECTIONS < 2 ** DIRECTION_BITS) begin : g_direction_range
+    for (genvar pixel = 0; pixel < 2; pixel++) begin : g_pixel
+      direction_in_range: assert property (@(posedge clk)
+        !$isunknown(direction[pixel]) |-> int'(direction[pixel]) < NUM_DIRECTIONS);
+    end
+  end
+
   // coherence
   logic [11:0] strength [2];
   logic [18:0] threshold_trace [2][3];

@@ -77,6 +77,12 @@ module cup_tapfile
         selected_direction <= direction[lane];
       end
 
+      // as in the classifier, a code from NUM_DIRECTIONS up has no column here
+      if (NUM_DIRECTIONS < 2 ** DIRECTION_BITS) begin : g_direction_range
+        direction_in_range: assert property (@(posedge clk)
+          !$isunknown(selected_direction) |-> int'(selected_direction) < NUM_DIRECTIONS);
+      end
+
       always_comb begin
         logic signed [3:0] offset;
         int position;

@@ -2,7 +2,8 @@ RTL changes after the first layout
 ==================================
 
 Three changes were made to the RTL after the first placed and routed
-databases, each called for by a report. The RTL was then frozen.
+databases, each called for by a report. The RTL was then frozen. After the
+freeze an assertion was added that changes no logic.
 
 Line-buffer registers in the macro channels
 -------------------------------------------
@@ -41,3 +42,38 @@ of the offset table of the tap file. The classifier never produces such a
 code, but the table is now laid out in groups of sixteen codes, so no code
 reads past it. The read of the file's twelve columns by such a code remains
 outside the range and is listed in the README.
+
+Class code assertion
+--------------------
+
+At N = 12 a class code is 4 bits wide, and a code of 12 to 15 would select
+past the twelve columns of the tap file. The classifier never produces one,
+but neither the bench nor the equivalence check would notice if it did,
+because the equivalence check treats the out-of-range read as free. Every
+registered class code, the two direction registers of the classifier and
+the eight copies beside the read ports of the tap file, now carries an
+assertion that it is below NUM_DIRECTIONS, so every bench run checks it.
+The assertion is generated only where the code width allows larger values,
+and it passes over unknown codes before the first load, which the
+four-state run covers.
+
+The assertion changes no logic. Synthesis of the new RTL gave the same
+netlist byte for byte:
+
+=======  ======  =========  ========================
+RTL      cells   registers  netlist SHA-256, start
+=======  ======  =========  ========================
+before   37,744  9,525      3772d1d3a581
+after    37,744  9,525      3772d1d3a581
+=======  ======  =========  ========================
+
+The design and bench checks of the sign-off command passed, and so did the
+four-state run and the datapath unit benches at every N they build. A copy
+of the classifier in which the case without an edge gives code 12 instead
+of 0 made all ten assertions fail in Verilator and in the simulator::
+
+    [4000] %Error: cup_classifier.sv:198: Assertion failed in cup_tb.dut.u_classifier.g_direction_range.g_pixel[0].direction_in_range: 'assert' failed.
+
+In the simulator, which runs on after a failed assertion, the bench's own
+output comparison still passed on that copy, because a flat region gives
+the same result in every direction. Only the assertion catches such a code.
