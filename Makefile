@@ -159,7 +159,7 @@ clean:
 # the project's own checks, for what the sign-off command does not measure
 include $(TOOLS_DIR)/simulate.mk
 
-.PHONY: own-checks own-checks-selftest scan-shift xcheck clock-check cell-check read-port-check
+.PHONY: own-checks own-checks-selftest scan-shift xcheck clock-check cell-check read-port-check read-port-report
 
 CHECK_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
@@ -221,6 +221,18 @@ read-port-check: $(CHECK_DEF) $(CHECK_SPEF) scripts/check_read_ports.tcl scripts
 	$(call check_layout,check_read_ports,func,SS,$(CHECK_DIR)/read_ports)
 	cat $(CHECK_DIR)/read_ports.txt
 
+# setup at SS and hold at FF, each corner in a session of its own, joined into one report
+READ_PORT_DIR = $(CHECK_DIR)/read_port_report
+
+read-port-report: $(CHECK_DEF) $(CHECK_SPEF) scripts/report_read_ports.tcl scripts/open_layout.tcl
+	rm -rf $(READ_PORT_DIR) $(CHECK_DIR)/read_ports_report.txt && mkdir -p $(READ_PORT_DIR)
+	status=0; \
+	$(call check_layout,report_read_ports,func,SS,$(READ_PORT_DIR)/setup_SS) || status=1; \
+	$(call check_layout,report_read_ports,func,FF,$(READ_PORT_DIR)/hold_FF) || status=1; \
+	tclsh scripts/report_read_ports.tcl $(READ_PORT_DIR)/setup_SS.txt $(READ_PORT_DIR)/hold_FF.txt \
+	    $(CHECK_DIR)/read_ports_report.txt || status=1; \
+	exit $$status
+
 # Each check runs once on a faulty copy of its input and must fail there with the expected message.
 SELFTEST_DIR := $(CHECK_DIR)/selftest
 
@@ -247,6 +259,9 @@ own-checks-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_DEF) scripts/bad_inp
 	if $(MAKE) --no-print-directory read-port-check CHECK_SDC=$(SELFTEST_DIR)/func.sdc \
 	    CHECK_DIR=$(SELFTEST_DIR) > $(SELFTEST_DIR)/read_ports.log 2>&1; then echo "read-port check passed a short period"; false; fi
 	grep -m1 'FAIL read port' $(SELFTEST_DIR)/read_ports.txt
+	if $(MAKE) --no-print-directory read-port-report CHECK_SDC=$(SELFTEST_DIR)/func.sdc \
+	    CHECK_DIR=$(SELFTEST_DIR) > $(SELFTEST_DIR)/read_port_report.log 2>&1; then echo "read-port report passed a short period"; false; fi
+	grep -m1 '^FAIL lane [01] row [0-3]: setup slack -' $(SELFTEST_DIR)/read_ports_report.txt
 	@echo "own-checks-selftest: every check failed on its faulty input"
 
 # unit benches and the model's self-test, outside sign-off
