@@ -123,10 +123,6 @@ views-commit: views
 	mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
 
-# clock tree figures of the final layout
-clock-report: $(FLOW_RESULTS)/14_final.odb flow/report_clock.tcl
-	$(call run_pnr_step,flow/report_clock.tcl,clock_report)
-
 # equivalence of the placed netlist with the RTL, with scan held off and its outputs taken away
 EQUIV_DIR := $(BUILD)/equiv
 
@@ -233,6 +229,21 @@ read-port-report: $(CHECK_DEF) $(CHECK_SPEF) scripts/report_read_ports.tcl scrip
 	    $(CHECK_DIR)/read_ports_report.txt || status=1; \
 	exit $$status
 
+# clock tree figures at SS and FF, each corner in a session of its own
+# An earlier stage is reported with CHECK_DEF set to its DEF and CHECK_SPEF left empty, and its parasitics are
+# then estimated from placement.
+CLOCK_REPORT_DIR = $(CHECK_DIR)/clock_report
+
+clock-report: $(CHECK_DEF) $(CHECK_SPEF) scripts/report_clocks.tcl scripts/open_layout.tcl
+	rm -rf $(CLOCK_REPORT_DIR) $(CHECK_DIR)/clock_report.txt && mkdir -p $(CLOCK_REPORT_DIR)
+	status=0; \
+	for corner in SS FF; do \
+	    $(call check_layout,report_clocks,func,$$corner,$(CLOCK_REPORT_DIR)/$$corner) || status=1; \
+	done; \
+	tclsh scripts/report_clocks.tcl $(CLOCK_REPORT_DIR)/SS.txt $(CLOCK_REPORT_DIR)/FF.txt \
+	    $(CHECK_DIR)/clock_report.txt || status=1; \
+	exit $$status
+
 # Each check runs once on a faulty copy of its input and must fail there with the expected message.
 SELFTEST_DIR := $(CHECK_DIR)/selftest
 
@@ -250,6 +261,9 @@ own-checks-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_DEF) scripts/bad_inp
 	if $(MAKE) --no-print-directory clock-check CHECK_DEF=$(SELFTEST_DIR)/unclocked_sram.def CHECK_MODES=func \
 	    CHECK_CORNERS=FF CHECK_DIR=$(SELFTEST_DIR) > $(SELFTEST_DIR)/clocks.log 2>&1; then echo "clock check passed an unclocked SRAM"; false; fi
 	grep -m1 'FAIL .* without a clock arrival: .*u_ram/clk' $(SELFTEST_DIR)/clocks/func_FF.txt
+	if $(MAKE) --no-print-directory clock-report CHECK_DEF=$(SELFTEST_DIR)/unclocked_sram.def \
+	    CHECK_DIR=$(SELFTEST_DIR) > $(SELFTEST_DIR)/clock_report.log 2>&1; then echo "clock report passed an unclocked SRAM"; false; fi
+	grep -m1 'FAIL .*u_ram/clk without an arrival' $(SELFTEST_DIR)/clock_report.txt
 	python3 scripts/bad_inputs.py all-slvt $(CHECK_DEF) $(SELFTEST_DIR)/all_slvt.def
 	if $(MAKE) --no-print-directory cell-check CHECK_DEF=$(SELFTEST_DIR)/all_slvt.def \
 	    CHECK_DIR=$(SELFTEST_DIR) > $(SELFTEST_DIR)/cells.log 2>&1; then echo "cell check passed an SLVT layout"; false; fi
