@@ -62,9 +62,11 @@
       "+test0=workload +test1=stalls +status0=0 +status1=0 +min_pixels0=2000",
       "+test0=frames +test1=workload +in_idle=10 +out_idle=20 +seed=1 +status0=0 +status1=0",
       "+test0=workload +test1=frames +in_idle=20 +out_idle=40 +seed=2 +status0=0 +status1=0",
-      "+test0=malformed +test1=workload +in_idle=5 +out_idle=10 +seed=3 +ring_reset +status0=f +status1=0",
-      "+test0=stalls +test1=malformed +in_idle=10 +out_idle=10 +seed=5 +ring_reset +status0=0 +status1=f",
-      "+test0=stalls +test1=workload +in_idle=30 +out_idle=30 +seed=6 +status0=0 +status1=0"
+      "+test0=malformed +test1=workload +in_idle=5 +out_idle=10 +seed=3 +ring_reset +core_reset +status0=f +status1=0",
+      "+test0=stalls +test1=malformed +in_idle=10 +out_idle=10 +seed=5 +ring_reset +core_reset +status0=0 +status1=f",
+      "+test0=stalls +test1=workload +in_idle=30 +out_idle=30 +seed=6 +status0=0 +status1=0",
+      "+test0=frames +test1=stalls +in_idle=10 +out_idle=10 +seed=8 +status0=0 +status1=0",
+      "+test0=widths +test1=widths +in_idle=10 +out_idle=10 +seed=9 +status0=0 +status1=0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -87,6 +87,7 @@ module cup_pair_tb;
   bit check_status [STRIPES] = '{1'b0, 1'b0};
   logic [3:0] expected_status [STRIPES];
   bit ring_reset_test = 1'b0;
+  bit core_reset_test = 1'b0;
 
   // cases
   record_kind_t stimulus_kind [STRIPES][$];
@@ -251,12 +252,6 @@ module cup_pair_tb;
     if (!ended) fail($sformatf("%s has no E record", path));
   endtask
 
-  function automatic bit changes_config(input int stripe);
-    for (int index = 1; index < stimulus_kind[stripe].size(); index++)
-      if (stimulus_kind[stripe][index] == RECORD_CONFIG) return 1'b1;
-    return 1'b0;
-  endfunction
-
   function automatic int config_after(input int stripe, input int index);
     for (int next = index + 1; next < stimulus_kind[stripe].size(); next++)
       if (stimulus_kind[stripe][next] == RECORD_CONFIG) return next;
@@ -278,6 +273,12 @@ module cup_pair_tb;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // the core reset at its minimum length
+  initial begin : core_reset_release
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+  end
 
   // source
   task automatic source_idle(input int stripe);
@@ -447,8 +448,20 @@ module cup_pair_tb;
     return next_config[stripe] < stimulus_kind[stripe].size() && stimulus_position[stripe] > next_config[stripe];
   endfunction
 
-  // a commit reaches both copies and completes only when both have started a frame, so a case that
-  // changes its configuration runs beside one that sets it only at the start
+  // the stripe's next frame start waits for a configuration that no commit has carried yet
+  function automatic bit holds_frame_start(input int stripe);
+    int next_start = stimulus_kind[stripe].size();
+    for (int index = stimulus_position[stripe]; index < stimulus_kind[stripe].size(); index++) begin
+      if (stimulus_kind[stripe][index] == RECORD_BEAT && stimulus_value[stripe][index][41]) begin
+        next_start = index;
+        break;
+      end
+    end
+    return next_config[stripe] < next_start;
+  endfunction
+
+  // a commit reaches both copies and completes only when both have started a frame after it, so a
+  // stripe whose next frame start waits for its own new configuration must be in the same commit
   task automatic drive_ring();
     logic [CHAIN_BITS-1:0] value [STRIPES];
     logic [3:0] status [STRIPES];
@@ -457,6 +470,8 @@ module cup_pair_tb;
       while (!(config_due(0) || config_due(1) || (source_finished[0] && source_finished[1])))
         @(negedge ring_clk);
       if (!config_due(0) && !config_due(1)) break;
+      while ((!config_due(0) && holds_frame_start(0)) || (!config_due(1) && holds_frame_start(1)))
+        @(negedge ring_clk);
       for (int stripe = 0; stripe < STRIPES; stripe++) begin
         included[stripe] = config_due(stripe);
         value[stripe] = included[stripe] ? stimulus_value[stripe][next_config[stripe]] : chain_expected[stripe];
@@ -464,6 +479,8 @@ module cup_pair_tb;
       ring_shift_in(value, status);
       while (!(ring_pending === 1'b0 && !(included[0] && sof_unsettled[0]) && !(included[1] && sof_unsettled[1])))
         @(negedge ring_clk);
+      // a stripe left out may have reached its next configuration during the shift
+      if ((!included[0] && holds_frame_start(0)) || (!included[1] && holds_frame_start(1))) continue;
       ring_commit_now();
       for (int stripe = 0; stripe < STRIPES; stripe++)
         if (included[stripe]) next_config[stripe] = config_after(stripe, next_config[stripe]);
@@ -545,6 +562,7 @@ module cup_pair_tb;
       expected_status[1] = text.atohex();
     end
     ring_reset_test = $test$plusargs("ring_reset");
+    core_reset_test = $test$plusargs("core_reset");
     void'($urandom(seed));
 
     for (int stripe = 0; stripe < STRIPES; stripe++) begin
@@ -552,24 +570,15 @@ module cup_pair_tb;
       read_expected(stripe, {"tests/cases/", test_name[stripe], ".out"});
       chain_expected[stripe] = default_chain();
     end
-    if (changes_config(0) && changes_config(1))
-      fail("both cases change their configuration during the run");
 
-    // both resets at their minimum length, then both copies' first configuration at the earliest edge
-    fork
-      begin
-        repeat (CORE_RESET_CYCLES) @(negedge clk);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (RING_RESET_CYCLES) @(negedge ring_clk);
-        ring_reset_release();
-        for (int stripe = 0; stripe < STRIPES; stripe++) value[stripe] = stimulus_value[stripe][0];
-        ring_shift_in(value, status);
-        ring_commit_now();
-        for (int stripe = 0; stripe < STRIPES; stripe++) next_config[stripe] = config_after(stripe, 0);
-      end
-    join
+    // the ring reset at its minimum length, then both copies' first configuration at the earliest edge
+    repeat (RING_RESET_CYCLES) @(negedge ring_clk);
+    ring_reset_release();
+    for (int stripe = 0; stripe < STRIPES; stripe++) value[stripe] = stimulus_value[stripe][0];
+    ring_shift_in(value, status);
+    ring_commit_now();
+    for (int stripe = 0; stripe < STRIPES; stripe++) next_config[stripe] = config_after(stripe, 0);
+    wait (rst_n);
     @(negedge clk);
     start_cycle = cycle;
     last_progress = cycle;
@@ -616,6 +625,27 @@ module cup_pair_tb;
       ring_shift_in(value, status);
       $display("ring read back after the ring reset: %043h %043h", chain_expected[0][CHAIN_BITS-1:4],
                chain_expected[1][CHAIN_BITS-1:4]);
+    end
+
+    // the slices close the video ports at the block's own edges, the third after rst_n falls, and
+    // reopen them at the fifth after it rises
+    if (core_reset_test) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      for (int edge_count = 1; edge_count <= CORE_RESET_CYCLES; edge_count++) begin
+        @(negedge clk);
+        if (edge_count >= 3 && (vin_ready !== '0 || vout_valid !== '0))
+          fail($sformatf("a video port is open at edge %0d of a core reset", edge_count));
+      end
+      rst_n = 1'b1;
+      for (int edge_count = 1; edge_count <= 5; edge_count++) begin
+        @(negedge clk);
+        if (edge_count < 5 && (vin_ready !== '0 || vout_valid !== '0))
+          fail($sformatf("a video port is open at edge %0d after a core reset", edge_count));
+        if (edge_count == 5 && vin_ready !== '1)
+          fail("the video inputs did not reopen at the fifth edge after a core reset");
+      end
+      last_progress = cycle;
     end
 
     if (first_shifts != (ring_reset_test ? 2 : 1)) fail($sformatf("%0d first shifts seen", first_shifts));
