@@ -1,0 +1,278 @@
+# Times cup_pair in one mode, either flat, with each copy's final netlist and parasitics under its
+# instance, or with the copies as their Liberty views. The flat run compares each boundary's slack with
+# the Liberty run's, and fails on a missing parasitic file, an unlinked copy or a negative slack.
+set view $::env(FLAT_VIEW)
+set mode $::env(FLAT_MODE)
+set out_dir $::env(FLAT_OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set block_instances {u_stripe0 u_stripe1}
+set corners {SS FF}
+file mkdir $out_dir
+set failures {}
+
+proc fail {text} {
+    lappend ::failures $text
+    puts "FAIL $text"
+}
+
+# libraries
+define_corners {*}$corners
+foreach corner $corners {
+    foreach vt {L SL} {
+        foreach library [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+                OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+                SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_$library
+        }
+    }
+    if {$view eq "flat"} {
+        read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib
+        read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
+    } else {
+        read_liberty -corner $corner $::env(FLAT_BLOCK_LIB_$corner)
+    }
+}
+
+# netlists
+if {$view eq "flat"} {
+    read_verilog $::env(FLAT_BLOCK_NETLIST)
+}
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design cup_pair
+
+# Each copy must be linked to its netlist in the flat run, and be the Liberty cell in the other.
+foreach name $block_instances {
+    set inst [get_cells -quiet $name]
+    if {![llength $inst]} {
+        fail "$name: no such instance"
+    } elseif {$view eq "flat" && (![get_property $inst is_hierarchical] || ![llength [get_cells -quiet $name/*]])} {
+        fail "$name: not linked to the block's netlist"
+    } elseif {$view ne "flat" && [get_property $inst ref_name] ne "hyannis_cup"} {
+        fail "$name: not the block's Liberty cell"
+    }
+}
+
+# Cells without a library are the fill and taps, which have no timing. Any other fails.
+set unlinked {}
+foreach inst [get_cells -hierarchical -quiet *] {
+    if {![get_property $inst is_hierarchical] && [get_property $inst liberty_cell] eq ""} {
+        set master [get_property $inst ref_name]
+        if {![string match FILLER* $master] && ![string match TAPCELL* $master] && ![string match DECAP* $master]} {
+            lappend unlinked [get_full_name $inst]
+        }
+    }
+}
+if {[llength $unlinked]} {
+    fail "[llength $unlinked] cells have no library: [join [lrange $unlinked 0 9] {, }]"
+}
+
+# parasitics, the top's and each copy's under its instance
+# The kit has one set of extraction rules, so each file serves both corners. A read for one corner would
+# replace the parasitics of the file read before it for that corner.
+read_spef $::env(FLAT_TOP_SPEF)
+if {$view eq "flat"} {
+    foreach name $block_instances {
+        set spef $::env(FLAT_SPEF_$name)
+        if {$spef eq "" || ![file exists $spef]} {
+            puts "flat: $name is read without parasitics"
+            continue
+        }
+        read_spef -path $name $spef
+    }
+}
+
+# constraints of the mode, with the block's own for what lies inside the copies
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+if {$view eq "flat"} {
+    # The SRAMs have a typical view only, so they carry twice the derate of the cells, as in the block.
+    foreach master {fakeram7_256x256 fakeram7_256x32} {
+        set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$master]
+        set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$master]
+    }
+    # The ring hands its configuration to the core by a level handshake, bounded by one destination
+    # period and without hold between the clocks, as in the block's constraints.
+    set core_period [get_property [get_clocks clk] period]
+    set ring_period [get_property [get_clocks ring_clk] period]
+    set_max_delay $core_period -from [get_clocks ring_clk] -to [get_clocks clk] -ignore_clock_latency
+    set_max_delay $ring_period -from [get_clocks clk] -to [get_clocks ring_clk] -ignore_clock_latency
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+}
+
+# Every net must have parasitics; a copy without its file shows here.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set handle [open $out_dir/parasitics_${view}_$mode.txt w]
+puts $handle $annotation
+close $handle
+set missing [dict create top 0]
+foreach name $block_instances {
+    dict set missing $name 0
+}
+# Outputs that drive no load have no net in the files, and are not counted.
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+        fail "the parasitics report names $name, which is no pin"
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+            [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+        continue
+    }
+    set owner top
+    foreach block $block_instances {
+        if {[string match $block/* $name]} {
+            set owner $block
+        }
+    }
+    dict incr missing $owner
+}
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+if {![info exists unannotated]} {
+    fail "the parasitics report has no count of unannotated drivers"
+    set unannotated -1
+}
+dict for {owner count} $missing {
+    if {$count > 0} {
+        fail "$owner: $count drivers without parasitics"
+    }
+}
+
+# boundaries: paths between each copy and the slices in front of it and behind it
+proc slice_registers {slice} {
+    set found {}
+    foreach cell [all_registers -cells] {
+        if {[string match $slice.* [get_full_name $cell]]} {
+            lappend found $cell
+        }
+    }
+    return $found
+}
+
+proc rise_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc worst {delay corner args} {
+    set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack {*}$args]
+    if {![llength $paths]} {
+        return ""
+    }
+    tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]
+}
+
+set boundaries {}
+foreach stripe {0 1} {
+    set block u_stripe$stripe
+    foreach {slice side} [list u_input$stripe vin u_output$stripe vout] {
+        set registers [slice_registers $slice]
+        set into [get_pins -quiet $block/${side}_* -filter "direction == input"]
+        set out_of [get_pins -quiet $block/${side}_* -filter "direction == output"]
+        lappend boundaries [list "$slice -> $block" [list -from $registers -through $into]]
+        lappend boundaries [list "$block -> $slice" [list -through $out_of -to $registers]]
+    }
+}
+
+set table [open $out_dir/${view}_$mode.tsv w]
+foreach boundary $boundaries {
+    lassign $boundary label selection
+    set setup [worst max SS {*}$selection]
+    set hold [worst min FF {*}$selection]
+    if {$setup eq "" || $hold eq ""} {
+        fail "$label: no timed path"
+        continue
+    }
+    puts $table [join [list $label [format %.1f $setup] [format %.1f $hold]] \t]
+}
+close $table
+
+# whole design
+set setup [worst max SS]
+set hold [worst min FF]
+puts [format "%s %s: worst setup %.1f ps at SS, worst hold %.1f ps at FF" $view $mode $setup $hold]
+if {$setup < 0} {
+    fail "setup slack $setup ps at SS"
+}
+if {$hold < 0} {
+    fail "hold slack $hold ps at FF"
+}
+report_checks -path_delay max -corner SS -group_path_count 5 -digits 1 > $out_dir/${view}_${mode}_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 > $out_dir/${view}_${mode}_hold.rpt
+
+# clock balance: each slice against its copy's registers, which the block's constraints stand for by
+# the register nearest their mean arrival
+if {$view eq "flat"} {
+    set handle [open $::env(FLAT_BLOCK_SDC)]
+    set block_sdc [read $handle]
+    close $handle
+    if {![regexp {clock \[get_clocks \{clk\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $block_sdc -> reference]} {
+        fail "the block's constraints name no reference register of clk"
+    } else {
+        set report [open $out_dir/clock_$mode.txt w]
+        puts $report [format "%-4s %-10s %9s %9s" corner sink arrival offset]
+        foreach corner $corners {
+            foreach stripe {0 1} {
+                set registers [rise_arrival [get_pins u_stripe$stripe/$reference] $corner]
+                puts $report [format "%-4s %-10s %9.1f %9s  (%s)" $corner u_stripe$stripe $registers "" $reference]
+                foreach slice [list u_input$stripe u_output$stripe] {
+                    set arrivals [lmap cell [slice_registers $slice] {rise_arrival [get_pins [get_full_name $cell]/CLK] $corner}]
+                    set slice_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+                    puts $report [format "%-4s %-10s %9.1f %+9.1f" $corner $slice $slice_mean [expr {$slice_mean - $registers}]]
+                }
+            }
+        }
+        close $report
+        puts [exec cat $out_dir/clock_$mode.txt]
+    }
+}
+
+# boundaries against the Liberty run of the same mode
+if {$view eq "flat"} {
+    set liberty_file $out_dir/liberty_$mode.tsv
+    if {![file exists $liberty_file]} {
+        fail "no Liberty run of $mode to compare with ($liberty_file)"
+    } else {
+        set liberty {}
+        foreach line [split [string trim [read [set handle [open $liberty_file]]]] \n] {
+            lassign [split $line \t] label setup hold
+            dict set liberty $label [list $setup $hold]
+        }
+        close $handle
+        set report [open $out_dir/boundaries_$mode.txt w]
+        set header [format "%-24s %10s %10s %7s %10s %10s %7s" "$mode boundary" "setup SS" "Liberty" "diff" "hold FF" "Liberty" "diff"]
+        puts $report $header
+        foreach line [split [string trim [read [set handle [open $out_dir/flat_$mode.tsv]]]] \n] {
+            lassign [split $line \t] label setup hold
+            if {![dict exists $liberty $label]} {
+                fail "$label: not in the Liberty run"
+                continue
+            }
+            lassign [dict get $liberty $label] liberty_setup liberty_hold
+            puts $report [format "%-24s %10.1f %10.1f %+7.1f %10.1f %10.1f %+7.1f" $label $setup $liberty_setup \
+                [expr {$setup - $liberty_setup}] $hold $liberty_hold [expr {$hold - $liberty_hold}]]
+        }
+        close $handle
+        close $report
+        puts [exec cat $out_dir/boundaries_$mode.txt]
+    }
+}
+
+if {[llength $failures]} {
+    puts "FLAT TIMING FAIL $view $mode: [llength $failures] failures"
+    exit 1
+}
+puts "FLAT TIMING PASS $view $mode"
