@@ -287,3 +287,4 @@ unit:
 	verilator --binary --timing -j 4 --top-module cup_sram_tb -Mdir build/unit/sram tb/cup_sram_tb.sv \
 	    rtl/cup_sram_256x256.sv rtl/cup_sram_256x32.sv rtl/models/fakeram7_256x256.sv rtl/models/fakeram7_256x32.sv
 	build/unit/sram/Vcup_sram_tb
+include integration/pair.mk

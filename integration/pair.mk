@@ -1,0 +1,141 @@
+# The integration trial cup_pair: its synthesis, layout, GDS, early sign-off run and flat timing.
+include $(TOOLS_DIR)/pair.mk
+
+.PHONY: pair-synth pair-place pair-final pair-early pair-flat pair-flat-selftest pair-clean
+
+PAIR := cup_pair
+PAIR_BUILD := build/pair
+PAIR_CONFIG := signoff/cup_pair.toml
+PAIR_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("integration/design.json"))["files"]))')
+PAIR_SDC_FILES := $(wildcard integration/constraints/*.sdc)
+PAIR_FUNC_SDC := integration/constraints/func.sdc
+
+# The block's views are read where they lie and never built from here. LEF and Liberty are the committed
+# ones once the repository holds them; the layout, netlist and parasitics are those of the block's build.
+PAIR_VIEWS ?= $(if $(wildcard views/hyannis_cup.lef),views,build/hyannis_cup/flow/views)
+PAIR_BLOCK_BUILD := build/hyannis_cup/flow/views
+PAIR_BLOCK_SLOW_LIB := $(PAIR_VIEWS)/hyannis_cup_slow.lib
+PAIR_BLOCK_LIBS := $(PAIR_BLOCK_SLOW_LIB) $(PAIR_VIEWS)/hyannis_cup_typical.lib $(PAIR_VIEWS)/hyannis_cup_fast.lib
+PAIR_BLOCK_GDS := $(PAIR_BLOCK_BUILD)/hyannis_cup.gds
+PAIR_BLOCK_NETLIST := $(PAIR_BLOCK_BUILD)/hyannis_cup.v
+PAIR_BLOCK_SPEF := $(PAIR_BLOCK_BUILD)/hyannis_cup.spef
+PAIR_BLOCK_SDC := $(PAIR_BLOCK_BUILD)/hyannis_cup.sdc
+
+# Like the block's stamp, with files of the block's build hashed as well. They are no prerequisites, so
+# that make never reaches for the block's own rules: a missing view stops the stamp instead.
+# $(call pair_stamp,TOOL_VERSION,FILES)
+define pair_stamp
+@mkdir -p $(@D)
+@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^) $(2); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis, the copies as the cells of their slow view
+PAIR_SYNTH_DIR := $(PAIR_BUILD)/synth
+PAIR_NETLIST := $(PAIR_SYNTH_DIR)/$(PAIR).v
+
+$(PAIR_SYNTH_DIR)/inputs.sha256: integration/design.json $(PAIR_RTL_FILES) $(PAIR_SDC_FILES) $(TOOLS_DIR)/pair_synth.tcl FORCE
+	$(call pair_stamp,$(SYNTH_VERSION),$(PAIR_BLOCK_SLOW_LIB))
+
+$(PAIR_NETLIST): $(PAIR_SYNTH_DIR)/inputs.sha256
+	rm -rf $(PAIR_SYNTH_DIR)/stages
+	$(call pair_synthesize,$(PAIR),$(PAIR_FUNC_SDC),$(PAIR_SYNTH_DIR),$(PAIR_BLOCK_SLOW_LIB),$(PAIR_RTL_FILES))
+	cat $(PAIR_SYNTH_DIR)/counts.rpt
+
+pair-synth: $(PAIR_NETLIST)
+
+# the block's abstract with M9 opened between its supply pins and its edges
+PAIR_BLOCK_LEF := $(PAIR_BUILD)/views/hyannis_cup.lef
+
+$(PAIR_BUILD)/views/inputs.sha256: integration/scripts/block_lef.py FORCE
+	$(call pair_stamp,$(shell $(PYTHON_EXE) -c 'import klayout; print("klayout", klayout.__version__)'),$(PAIR_VIEWS)/hyannis_cup.lef $(PAIR_BLOCK_GDS))
+
+$(PAIR_BLOCK_LEF): $(PAIR_BUILD)/views/inputs.sha256
+	$(PYTHON_EXE) integration/scripts/block_lef.py $(PAIR_VIEWS)/hyannis_cup.lef $(PAIR_BLOCK_GDS) $@
+
+# layout stages, each a script of integration/flow/ that opens the last stage's database
+PAIR_FLOW := $(PAIR_BUILD)/flow
+PAIR_FLOW_COMMON := integration/flow/common.tcl integration/flow/settings.tcl integration/flow/clock_report.tcl \
+    $(PAIR_SDC_FILES) $(PAIR_BLOCK_LEF) $(TOOLS_DIR)/pair_stage.tcl $(TOOLS_DIR)/pnr_hooks.tcl $(TOOLS_DIR)/pair_hooks.tcl
+
+# $(call pair_flow_stage,STAGE,INPUT,SCRIPT,MORE_OUTPUTS)
+define pair_flow_stage
+$(PAIR_FLOW)/$(1).sha256: $(2) $(PAIR_FLOW_COMMON) integration/flow/$(3).tcl FORCE
+	$$(call pair_stamp,$$(PNR_VERSION),$$(PAIR_BLOCK_LIBS))
+
+$(PAIR_FLOW)/$(1).odb $(PAIR_FLOW)/$(1).def $(4) &: $(PAIR_FLOW)/$(1).sha256
+	$$(call run_pair_step,integration/flow/$(3).tcl,$(1))
+endef
+
+$(eval $(call pair_flow_stage,1_floorplan,$(PAIR_NETLIST),floorplan))
+$(eval $(call pair_flow_stage,2_scan_swap,$(PAIR_FLOW)/1_floorplan.odb,scan_swap))
+$(eval $(call pair_flow_stage,3_pins,$(PAIR_FLOW)/2_scan_swap.odb,pins))
+$(eval $(call pair_flow_stage,4_taps,$(PAIR_FLOW)/3_pins.odb,taps))
+$(eval $(call pair_flow_stage,5_power_grid,$(PAIR_FLOW)/4_taps.odb,power_grid))
+$(eval $(call pair_flow_stage,6_global_place,$(PAIR_FLOW)/5_power_grid.odb,global_place))
+$(eval $(call pair_flow_stage,7_scan_stitch,$(PAIR_FLOW)/6_global_place.odb,scan_stitch,$(PAIR_FLOW)/scan_chains.txt))
+$(eval $(call pair_flow_stage,8_placed,$(PAIR_FLOW)/7_scan_stitch.odb,repair_place,$(PAIR_FLOW)/8_placed.v))
+$(eval $(call pair_flow_stage,9_clock_tree,$(PAIR_FLOW)/8_placed.odb,clock_tree))
+$(eval $(call pair_flow_stage,10_global_route,$(PAIR_FLOW)/9_clock_tree.odb,global_route))
+$(eval $(call pair_flow_stage,11_detailed_route,$(PAIR_FLOW)/10_global_route.odb,detailed_route))
+$(eval $(call pair_flow_stage,12_fill,$(PAIR_FLOW)/11_detailed_route.odb,fill))
+$(eval $(call pair_flow_stage,13_final,$(PAIR_FLOW)/12_fill.odb,final,$(PAIR_FLOW)/13_final.v $(PAIR_FLOW)/13_final_SS.spef $(PAIR_FLOW)/13_final_TT.spef $(PAIR_FLOW)/13_final_FF.spef))
+
+PAIR_PLACE_DEF := $(PAIR_FLOW)/8_placed.def
+
+pair-place: $(PAIR_PLACE_DEF) $(PAIR_FLOW)/8_placed.v
+
+# GDS: the top's cells with the block's own layout under both copies
+PAIR_FINAL_DEF := $(PAIR_FLOW)/13_final.def
+PAIR_FINAL_GDS := $(PAIR_FLOW)/13_final.gds
+
+$(PAIR_FLOW)/gds.sha256: $(PAIR_FINAL_DEF) $(PAIR_BLOCK_LEF) integration/flow/merge_gds.py FORCE
+	$(call pair_stamp,,$(PAIR_BLOCK_GDS))
+
+$(PAIR_FINAL_GDS): $(PAIR_FLOW)/gds.sha256
+	$(PYTHON_EXE) integration/flow/merge_gds.py $(PAIR_FINAL_DEF) $(PAIR_BLOCK_LEF) $(PAIR_BLOCK_GDS) $@
+
+pair-final: $(PAIR_FINAL_DEF) $(PAIR_FINAL_GDS)
+
+# constraints and taps of the placed trial
+pair-early: $(PAIR_PLACE_DEF) $(PAIR_BLOCK_LEF)
+	signoff run $(PAIR_CONFIG) -j $(PAIR_THREADS) --early $(PAIR_PLACE_DEF)
+
+# Flat timing, in each mode first with the copies as their Liberty views and then flat, with each copy's
+# final netlist and parasitics under its instance. The flat run compares the two.
+PAIR_FLAT_DIR := $(PAIR_BUILD)/flat
+PAIR_MODES := func shift
+
+# $(call flat_timing,VIEW,MODE,OUT_DIR,SPEF_STRIPE0,SPEF_STRIPE1)
+flat_timing = FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_OUT=$(3) FLAT_SDC=integration/constraints/$(2).sdc \
+    FLAT_TOP_NETLIST=$(PAIR_FLOW)/13_final.v FLAT_TOP_SPEF=$(PAIR_FLOW)/13_final_SS.spef \
+    FLAT_BLOCK_LIB_SS=$(PAIR_VIEWS)/hyannis_cup_slow.lib FLAT_BLOCK_LIB_FF=$(PAIR_VIEWS)/hyannis_cup_fast.lib \
+    FLAT_BLOCK_NETLIST=$(PAIR_BLOCK_NETLIST) FLAT_BLOCK_SDC=$(PAIR_BLOCK_SDC) \
+    FLAT_SPEF_u_stripe0=$(4) FLAT_SPEF_u_stripe1=$(5) \
+    sta -no_init -no_splash -threads $(PAIR_THREADS) -exit integration/scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1 \
+    || { grep -E '^(FAIL|FLAT TIMING|Error)' $(3)/$(1)_$(2).log; false; }
+
+pair-flat: $(PAIR_FLOW)/13_final.v $(PAIR_FLOW)/13_final_SS.spef integration/scripts/flat_timing.tcl $(PAIR_SDC_FILES)
+	rm -rf $(PAIR_FLAT_DIR) && mkdir -p $(PAIR_FLAT_DIR)
+	status=0; \
+	for mode in $(PAIR_MODES); do \
+	    $(call flat_timing,liberty,$$mode,$(PAIR_FLAT_DIR),,) || status=1; \
+	    $(call flat_timing,flat,$$mode,$(PAIR_FLAT_DIR),$(PAIR_BLOCK_SPEF),$(PAIR_BLOCK_SPEF)) || status=1; \
+	    grep -E '^(FAIL|FLAT TIMING)' $(PAIR_FLAT_DIR)/flat_$$mode.log || true; \
+	done; \
+	cat $(PAIR_FLAT_DIR)/boundaries_*.txt $(PAIR_FLAT_DIR)/clock_*.txt 2> /dev/null || true; \
+	exit $$status
+
+# The flat run must fail when a copy is read without its parasitics.
+PAIR_FLAT_SELFTEST := $(PAIR_BUILD)/flat_selftest
+
+pair-flat-selftest: $(PAIR_FLOW)/13_final.v $(PAIR_FLOW)/13_final_SS.spef integration/scripts/flat_timing.tcl $(PAIR_SDC_FILES)
+	rm -rf $(PAIR_FLAT_SELFTEST) && mkdir -p $(PAIR_FLAT_SELFTEST)
+	$(call flat_timing,liberty,func,$(PAIR_FLAT_SELFTEST),,)
+	if $(call flat_timing,flat,func,$(PAIR_FLAT_SELFTEST),$(PAIR_BLOCK_SPEF),); then \
+	    echo "flat timing passed a copy without parasitics"; false; fi
+	grep -m1 '^FAIL u_stripe1: [0-9]* drivers without parasitics' $(PAIR_FLAT_SELFTEST)/flat_func.log
+	@echo "pair-flat-selftest: the flat run failed on a copy without parasitics"
+
+pair-clean:
+	rm -rf $(PAIR_BUILD) build/signoff/$(PAIR).early
