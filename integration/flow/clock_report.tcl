@@ -65,35 +65,53 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# A copy's registers are taken to see the clock at its pin plus the middle of the insertion range of its view.
+# Arrivals at one corner: each copy's clk pin, its registers, taken at the pin plus the middle of the
+# insertion range of its view, and each slice's mean and spread, as {sink {arrival insertion low high}}.
+proc clock_arrivals {corner} {
+    set found {}
+    foreach inst $::block_instances {
+        set pin [get_pins $inst/clk]
+        lassign [liberty_insertion [dict get $::block_libs $corner] [get_property $pin slew_max_rise]] early late
+        set arrival [rise_arrival $pin $corner]
+        dict set found $inst [list $arrival [expr {($early + $late) / 2.0}] $arrival $arrival]
+    }
+    foreach slice $::slices {
+        set clocks [get_pins -quiet $slice.*/CLK]
+        if {![llength $clocks]} {
+            error "clock report: no flop of $slice"
+        }
+        set arrivals [lmap pin $clocks {rise_arrival $pin $corner}]
+        dict set found $slice [list [mean $arrivals] {} [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+    return $found
+}
+
+# a slice against the registers of the copy it serves
+proc slice_offset {arrivals slice} {
+    lassign [dict get $arrivals [slice_copy $slice]] arrival insertion
+    expr {[lindex [dict get $arrivals $slice] 0] - $arrival - $insertion}
+}
+
+proc slice_copy {slice} {
+    expr {[string index $slice end] ? "u_stripe1" : "u_stripe0"}
+}
+
 proc report_clock_arrivals {name {corners {SS FF}}} {
-    set slices {u_input0 u_output0 u_input1 u_output1}
     set report [open $::results_dir/$name.clock.txt w]
     puts $report [format "%-4s %-10s %9s %9s %9s %9s" corner sink arrival insertion registers offset]
     foreach corner $corners {
-        set registers {}
+        set arrivals [clock_arrivals $corner]
         foreach inst $::block_instances {
-            set pin [get_pins $inst/clk]
-            set slew [get_property $pin slew_max_rise]
-            lassign [liberty_insertion [dict get $::block_libs $corner] $slew] early late
-            set arrival [rise_arrival $pin $corner]
-            set inside [expr {$arrival + ($early + $late) / 2.0}]
-            dict set registers $inst $inside
-            dict set pins $corner $inst $arrival
-            puts $report [format "%-4s %-10s %9.1f %9.1f %9.1f" $corner $inst $arrival [expr {($early + $late) / 2.0}] $inside]
+            lassign [dict get $arrivals $inst] arrival insertion
+            puts $report [format "%-4s %-10s %9.1f %9.1f %9.1f" $corner $inst $arrival $insertion [expr {$arrival + $insertion}]]
         }
-        puts $report [format "%-4s copies' clk pins apart by %.1f ps" $corner \
-            [expr {abs([dict get $pins $corner u_stripe0] - [dict get $pins $corner u_stripe1])}]]
-        foreach slice $slices {
-            set clocks [get_pins -quiet $slice.*/CLK]
-            if {![llength $clocks]} {
-                error "clock report: no flop of $slice"
-            }
-            set arrivals [lmap pin $clocks {rise_arrival $pin $corner}]
-            set stripe [expr {[string index $slice end] ? "u_stripe1" : "u_stripe0"}]
-            puts $report [format "%-4s %-10s %9.1f %9s %9s %+9.1f  (%d flops, %.1f to %.1f)" $corner $slice [mean $arrivals] "" "" \
-                [expr {[mean $arrivals] - [dict get $registers $stripe]}] [llength $arrivals] \
-                [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+        lassign [lmap inst $::block_instances {lindex [dict get $arrivals $inst] 0}] lower upper
+        puts $report [format "%-4s copies' clk pins apart by %.1f ps" $corner [expr {abs($lower - $upper)}]]
+        foreach slice $::slices {
+            lassign [dict get $arrivals $slice] arrival - low high
+            set flops [llength [get_pins -quiet $slice.*/CLK]]
+            puts $report [format "%-4s %-10s %9.1f %9s %9s %+9.1f  (%d flops, %.1f to %.1f)" $corner $slice $arrival "" "" \
+                [slice_offset $arrivals $slice] $flops $low $high]
         }
     }
     close $report

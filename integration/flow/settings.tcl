@@ -27,6 +27,7 @@ proc cell_libs {corner} {
 # block views
 set block_master hyannis_cup
 set block_instances {u_stripe0 u_stripe1}
+set slices {u_input0 u_output0 u_input1 u_output1}
 # The abstract is a copy of the view with M9 opened between the supply pins and the block's edges.
 set block_views $::env(FLOW_BLOCK_VIEWS)
 set block_lef $::env(FLOW_BLOCK_LEF)
@@ -86,6 +87,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 20
 set clock_trunk_layers M6-M7
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set balance_tolerance 15.0
+set balance_rounds 3
 
 # post-tree repair
 set setup_margin 5
