@@ -1,0 +1,122 @@
+include = "signoff/cup_pair.limits.toml"
+design = "integration/design.json"
+
+# The block's views are those of its build until its LEF and Liberty are committed (-D views=views).
+[vars]
+views = "build/hyannis_cup/flow/views"
+
+[files]
+synth = "build/pair/synth/cup_pair.v"
+def = "build/pair/flow/13_final.def"
+gds = "build/pair/flow/13_final.gds"
+
+# The chip's bumps stand 43.2 um apart in both directions on every fourth M9 strap of a rail, as under the
+# block alone. The copies lie on a stripe pitch of four bump rows, so the pattern lands on each copy's own
+# feed points and runs on through the channel and the margins. Each bump is one point on its strap.
+[power]
+mode = "func"
+sources.VDD = [
+    ["M9", 31.52, 42.32], ["M9", 74.72, 42.32], ["M9", 117.92, 42.32], ["M9", 161.12, 42.32], ["M9", 204.32, 42.32], ["M9", 247.52, 42.32],
+    ["M9", 31.52, 85.52], ["M9", 74.72, 85.52], ["M9", 117.92, 85.52], ["M9", 161.12, 85.52], ["M9", 204.32, 85.52], ["M9", 247.52, 85.52],
+    ["M9", 31.52, 128.72], ["M9", 74.72, 128.72], ["M9", 117.92, 128.72], ["M9", 161.12, 128.72], ["M9", 204.32, 128.72], ["M9", 247.52, 128.72],
+    ["M9", 31.52, 171.92], ["M9", 74.72, 171.92], ["M9", 117.92, 171.92], ["M9", 161.12, 171.92], ["M9", 204.32, 171.92], ["M9", 247.52, 171.92],
+    ["M9", 31.52, 215.12], ["M9", 74.72, 215.12], ["M9", 117.92, 215.12], ["M9", 161.12, 215.12], ["M9", 204.32, 215.12], ["M9", 247.52, 215.12],
+    ["M9", 31.52, 258.32], ["M9", 74.72, 258.32], ["M9", 117.92, 258.32], ["M9", 161.12, 258.32], ["M9", 204.32, 258.32], ["M9", 247.52, 258.32],
+    ["M9", 31.52, 301.52], ["M9", 74.72, 301.52], ["M9", 117.92, 301.52], ["M9", 161.12, 301.52], ["M9", 204.32, 301.52], ["M9", 247.52, 301.52],
+    ["M9", 31.52, 344.72], ["M9", 74.72, 344.72], ["M9", 117.92, 344.72], ["M9", 161.12, 344.72], ["M9", 204.32, 344.72], ["M9", 247.52, 344.72],
+]
+sources.VSS = [
+    ["M9", 27.92, 6.32], ["M9", 71.12, 6.32], ["M9", 114.32, 6.32], ["M9", 157.52, 6.32], ["M9", 200.72, 6.32], ["M9", 243.92, 6.32],
+    ["M9", 27.92, 49.52], ["M9", 71.12, 49.52], ["M9", 114.32, 49.52], ["M9", 157.52, 49.52], ["M9", 200.72, 49.52], ["M9", 243.92, 49.52],
+    ["M9", 27.92, 92.72], ["M9", 71.12, 92.72], ["M9", 114.32, 92.72], ["M9", 157.52, 92.72], ["M9", 200.72, 92.72], ["M9", 243.92, 92.72],
+    ["M9", 27.92, 135.92], ["M9", 71.12, 135.92], ["M9", 114.32, 135.92], ["M9", 157.52, 135.92], ["M9", 200.72, 135.92], ["M9", 243.92, 135.92],
+    ["M9", 27.92, 179.12], ["M9", 71.12, 179.12], ["M9", 114.32, 179.12], ["M9", 157.52, 179.12], ["M9", 200.72, 179.12], ["M9", 243.92, 179.12],
+    ["M9", 27.92, 222.32], ["M9", 71.12, 222.32], ["M9", 114.32, 222.32], ["M9", 157.52, 222.32], ["M9", 200.72, 222.32], ["M9", 243.92, 222.32],
+    ["M9", 27.92, 265.52], ["M9", 71.12, 265.52], ["M9", 114.32, 265.52], ["M9", 157.52, 265.52], ["M9", 200.72, 265.52], ["M9", 243.92, 265.52],
+    ["M9", 27.92, 308.72], ["M9", 71.12, 308.72], ["M9", 114.32, 308.72], ["M9", 157.52, 308.72], ["M9", 200.72, 308.72], ["M9", 243.92, 308.72],
+]
+
+[[mode]]
+name = "func"
+sdc = ["integration/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["integration/constraints/shift.sdc"]
+
+# chain 8 of each copy runs on ring_clk
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_in[17]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_out[17]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# The abstract is the block's view with M9 opened between its supply pins and its edges, where its
+# layout holds no M9, so that the top's straps can reach the pins.
+[[macro]]
+name = "hyannis_cup"
+lef = "build/pair/views/hyannis_cup.lef"
+gds = "$views/hyannis_cup.gds"
+lib = { SS = "$views/hyannis_cup_slow.lib", TT = "$views/hyannis_cup_typical.lib", FF = "$views/hyannis_cup_fast.lib" }
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops after the floorplan and stitched into chain 18 after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ring_n"]
+modes = ["func"]
+reason = "reset pins; rst_n is sampled by the cup_reset of each slice, and both pass into the copies to their own synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in shift the second stage of each slice's reset synchronizer is a scan flop, so the reset chain is broken by design, as in the block"
