@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
+source $flow_dir/sram_clock.tcl
 
 open_corners 9_placed 0
 estimate_parasitics -placement
@@ -70,7 +71,7 @@ foreach gate [$block getInsts] {
 }
 
 # Registers on the free clock get a buffer at the level of the gates, so both kinds of leaf see one cell.
-# The SRAM clock pins and the gate inputs stay on the root net as sinks of the tree.
+# The gate inputs stay on the root net as sinks of the tree.
 set buffer_master [[ord::get_db] findMaster $clock_leaf_buffer]
 set root [[$block findBTerm clk] getNet]
 set registers [lmap iterm [clock_loads $root] {
@@ -87,18 +88,19 @@ foreach cluster [leaf_clusters $registers $clock_cluster_size $cluster_span] {
     place_at_centre $buffer $cluster
     incr free
 }
-global_connect
-detailed_placement
-puts "clock tree: $clones gate clones, $free matched leaf buffers"
 
-# The SRAMs take hold from their interface registers by an early clock. The latency asked here is built
-# into the tree as skew where the router offers it, and then taken off the constraints again.
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[dict exists $sram_clock_lead $master]} {
-        set_clock_latency [expr {-[dict get $sram_clock_lead $master]}] [get_pins [$inst getName]/clk]
+# The SRAM clock pins leave the tree while it is built, so that the registers keep the latency of a plain
+# tree. Each SRAM gets a branch of its own afterwards.
+set sram_clocks {}
+foreach iterm [clock_loads $root] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_clocks $iterm
+        $iterm disconnect
     }
 }
+global_connect
+detailed_placement
+puts "clock tree: $clones gate clones, $free matched leaf buffers, [llength $sram_clocks] SRAM clock pins held out"
 
 # The tree is built to the gate and buffer inputs, and the leaf nets behind them stay as placed.
 clock_tree_synthesis \
@@ -107,6 +109,62 @@ clock_tree_synthesis \
     -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size \
     {*}[tool_options clock_tree_options]
+
+# the net feeding the clock input of the cell that drives a clock net
+proc clock_parent {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            foreach pin {A CLK} {
+                set input [$driver findITerm $pin]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                    return [list [$input getNet] $driver]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+# Each SRAM clock pin hangs on its own buffer from the tree node a fixed number of levels above the leaf
+# cells of the registers that drive it, which gives the lead without delaying the registers. The buffer is
+# sized after global routing.
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set index 0
+foreach iterm $sram_clocks {
+    set sram [$iterm getInst]
+    set votes [dict create]
+    set registers [driving_registers $sram]
+    foreach register $registers {
+        set net [[$register findITerm CLK] getNet]
+        set driver NULL
+        for {set level 0} {$level <= $sram_clock_levels} {incr level} {
+            lassign [clock_parent $net] net driver
+            if {$net eq ""} {
+                break
+            }
+        }
+        if {$net ne ""} {
+            dict incr votes "$net $driver"
+        }
+    }
+    if {![dict size $votes]} {
+        error "clock tree: no tree node found for [$sram getName]"
+    }
+    lassign [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0] node anchor
+    set buffer [odb::dbInst_create $block $sram_buffer_master clock_sram_buffer_$index]
+    [$buffer findITerm A] connect $node
+    set sram_net [odb::dbNet_create $block clock_sram_$index]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    $buffer setLocation {*}[$anchor getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "clock tree: [$sram getName] on [$node getName] through [$buffer getName], beside [$anchor getName]"
+    incr index
+}
+global_connect
+detailed_placement
 
 # trunk from the clk pin up to the first branch of the tree
 set net [[$block findBTerm clk] getNet]

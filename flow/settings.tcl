@@ -106,16 +106,17 @@ set typical_libs [lmap lib $slow_libs {string map {_SS_ _TT_} $lib}]
 set rc_rules $platform_dir/rcx_patterns.rules
 
 # clock tree
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_max_skew 35
 set clock_cluster_size 24
 set clock_cluster_span 14.0
-set clock_leaf_gate ICGx4_ASAP7_75t_L
-set clock_leaf_buffer BUFx6f_ASAP7_75t_L
-# Lead of the SRAM clocks asked of the tree in ps. It is set by trial, because the fast corner keeps only a
-# little over half of it and the specification asks 25 ps there.
-set sram_clock_lead [dict create $wide_master 58 $narrow_master 55]
+set clock_leaf_gate ICGx4_ASAP7_75t_SL
+set clock_leaf_buffer BUFx6f_ASAP7_75t_SL
+# Each SRAM clock hangs on its own buffer from the tree node this many levels above the leaf cells of its
+# interface registers.
+set sram_clock_levels 3
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 set clock_trunk_layers M6-M7
 
 # post-tree repair
@@ -124,6 +125,13 @@ set hold_margin 10
 
 # routing
 set route_layer_adjustment 0.25
+# After global routing each SRAM's clock buffer is the one of this list that best keeps both the lead at the
+# fast corner and the skew at the slow one inside their limits in ps, each less its margin.
+set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sram_lead_limit 25
+set clock_skew_limit 80
+set sram_clock_margin 2
 set route_iterations 64
 
 # fill

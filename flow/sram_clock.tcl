@@ -1,0 +1,101 @@
+# registers whose outputs reach an SRAM's inputs, through logic only
+proc sequential {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]}
+}
+
+proc driving_registers {sram} {
+    set seen [dict create]
+    set found {}
+    set nets [lmap iterm [$sram getITerms] {
+        expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" ? [$iterm getNet] : [continue]}
+    }]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+            continue
+        }
+        dict set seen [$net getId] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            if {[sequential $driver]} {
+                lappend found $driver
+                continue
+            }
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    error "sram clock: no rising clk arrival at [get_full_name $pin]"
+}
+
+# Each SRAM's clock buffer is swapped through the list, and the one that leaves the most margin to both the
+# lead limit at the fast corner and the skew limit at the slow one stays. The tree is judged by its own
+# delays, so the derates are off while it is sized and the constraints are read again after.
+proc size_sram_clocks {} {
+    set block [ord::get_db_block]
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    estimate_parasitics -global_routing
+    set latest 0.0
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        if {[string match */clk [get_full_name $pin]]} {
+            continue
+        }
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    puts [format "sram clock: latest register clock at the slow corner %.1f ps" $latest]
+    foreach sram [$block getInsts] {
+        if {![[$sram getMaster] isBlock]} {
+            continue
+        }
+        set clock_pin [get_pins [$sram getName]/clk]
+        set buffer NULL
+        foreach iterm [[[$sram findITerm clk] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq "NULL" || ![string match clock_sram_buffer_* [$buffer getName]]} {
+            error "sram clock: [$sram getName] has no clock buffer of its own"
+        }
+        set earliest [tcl::mathfunc::min {*}[lmap register [driving_registers $sram] {
+            clock_arrival [get_pins [$register getName]/CLK] fast
+        }]]
+        set best {}
+        foreach master $::sram_clock_buffers {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -global_routing
+            set lead [expr {$earliest - [clock_arrival $clock_pin fast]}]
+            set skew [expr {$latest - [clock_arrival $clock_pin slow]}]
+            set margin [expr {min($lead - $::sram_lead_limit, $::clock_skew_limit - $skew)}]
+            if {![llength $best] || $margin > [lindex $best 0]} {
+                set best [list $margin $master $lead $skew]
+            }
+        }
+        lassign $best margin master lead skew
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        puts [format "sram clock: %s through %s, lead %.1f ps at the fast corner, skew %.1f ps at the slow one" \
+            [$sram getName] $master $lead $skew]
+        if {$margin < $::sram_clock_margin} {
+            puts [format "sram clock: %s keeps %.1f ps to the nearer limit, less than the margin" [$sram getName] $margin]
+        }
+    }
+    read_sdc $::sdc_file
+    estimate_parasitics -global_routing
+}
