@@ -145,7 +145,7 @@ floorplan-check: $(PLACE_DEF)
 ci: tools-present bench place equiv early floorplan-check
 
 # the own checks run even when the sign-off run fails, and either failure fails the target
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
