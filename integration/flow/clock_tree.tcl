@@ -34,7 +34,7 @@ report_clock_arrivals 9_clock_tree_first
 # post-tree repair
 repair_design {*}[tool_options repair_design_options]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options hold_repair_options]
 
 detailed_placement
 check_placement

@@ -37,21 +37,18 @@ proc leaf_nets {slice} {
     return $nets
 }
 
-# The tree is built on estimates, and routing can leave a slice early against its copy. Each
-# leaf clock net of a slice whose flops are early by more than the tolerance gets one delay buffer a round,
-# and the nets that this changes are routed again.
+# The tree is built on estimates, and routing can leave a slice early against its copy. Each slice that
+# is early by more than the tolerance gets one delay buffer on every one of its leaf clock nets a round,
+# which keeps the skew inside the slice, and the nets that this changes are routed again.
 time_extracted
 for {set round 1} {$round <= $balance_rounds} {incr round} {
     set arrivals [clock_arrivals SS]
     set early {}
     foreach slice $slices {
-        puts [format "clock balance: round %d, %s %+.1f ps against %s" $round $slice \
-            [slice_offset $arrivals $slice] [slice_copy $slice]]
-        lassign [dict get $arrivals [slice_copy $slice]] arrival insertion
-        foreach net [leaf_nets $slice] {
-            set sinks [get_pins -of_objects [get_nets $net] -filter "direction == input"]
-            set offset [expr {[mean [lmap pin $sinks {rise_arrival $pin SS}]] - $arrival - $insertion}]
-            if {$offset < -$balance_tolerance} {
+        set offset [slice_offset $arrivals $slice]
+        puts [format "clock balance: round %d, %s %+.1f ps against %s" $round $slice $offset [slice_copy $slice]]
+        if {$offset < -$balance_tolerance} {
+            foreach net [leaf_nets $slice] {
                 dict set early $net $slice
             }
         }
@@ -98,9 +95,17 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     time_extracted
 }
 
+# The port budgets count from the registers' mean arrival, so the constraints are read again on
+# extracted wires before hold is mended, and the parasitics after them, which the loads of the
+# constraints would otherwise leave out of date.
+extract_parasitics -ext_model_file $rc_rules
+write_spef $results_dir/11_balance.spef
+read_sdc $sdc_file
+read_spef $results_dir/11_balance.spef
+
 # hold on extracted wires, where the router offers it
 if {[llength [info commands repair_extracted_timing]]} {
-    repair_extracted_timing $rc_rules $route_hold_margin
+    repair_extracted_timing $rc_rules $hold_margin
 }
 check_antennas -report_file $results_dir/11_antennas.rpt
 

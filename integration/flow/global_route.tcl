@@ -13,7 +13,7 @@ report_corners 10_global_route_first
 global_route -start_incremental
 repair_design {*}[tool_options repair_design_options]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options hold_repair_options]
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -83,20 +83,20 @@ set place_density 0.45
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* ICG*}
 
 # clock tree
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The block's own tree is SLVT, so the top's is too, and both scale alike from one corner to the other.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_max_skew 20
 set clock_trunk_layers M6-M7
-set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set balance_tolerance 15.0
 set balance_rounds 3
 
 # post-tree repair
 set setup_margin 5
-set hold_margin 5
-# On global routes and extracted wires the router pads every narrow hold end against crosstalk, which no
-# limit asks for and which took over a thousand buffers here, so those repairs run just under zero.
-set route_hold_margin -0.1
+# The hold margin covers the few ps by which the port paths move when sign-off picks its own reference
+# register for the port budgets.
+set hold_margin 6
 
 # routing
 set route_layer_adjustment 0.25

@@ -214,8 +214,9 @@ report_checks -path_delay max -corner SS -group_path_count 5 -digits 1 > $out_di
 report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 > $out_dir/${view}_${mode}_hold.rpt
 
 # clock balance: each slice against its copy's registers, which the block's constraints stand for by
-# the register nearest their mean arrival
-if {$view eq "flat"} {
+# the register nearest their mean arrival. It is read in the functional mode alone, because with scan_en
+# high the timer passes no edge through the block's clock gates, and the reference register is gated.
+if {$view eq "flat" && $mode eq "func"} {
     set handle [open $::env(FLAT_BLOCK_SDC)]
     set block_sdc [read $handle]
     close $handle
