@@ -110,10 +110,17 @@ stage = "layout"
 reason = "the top's flops are swapped for scan flops after the floorplan and stitched into chain 18 after global placement"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_n", "rst_ring_n"]
+to = ["u_stripe0.rst_n", "u_stripe1.rst_n", "u_stripe0.rst_ring_n", "u_stripe1.rst_ring_n"]
 modes = ["func"]
-reason = "reset pins; rst_n is sampled by the cup_reset of each slice, and both pass into the copies to their own synchronizers"
+reason = "the copies take both resets raw at their pins and sample each in the cup_reset of its own domain, which the block's own crossing entries cover"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "reset pin, sampled by the cup_reset of each slice"
 
 [[crossing]]
 scheme = "other"
