@@ -225,3 +225,124 @@ ports of N entries (one file row each), run-out beats written to the line
 buffer, the copy at the frame's first beat with a stream configuration
 register, the 8 by 8 shortest frame and the run-out on a width change. It
 found each sound.
+
+Closure review
+--------------
+
+The routed database of grid_and_stacks was reviewed against the targets
+once more before closure, by reading its sign-off reports and the project's
+own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CL-1
+     - The insertion delay at SS was 371.6 ps at the registers of
+       ``u_linebuf.u_bank[3]``, because the tree made the SRAM lead by
+       delaying every register behind the SRAM clocks.
+     - serious
+     - The tree is built to the registers alone in SLVT, and each SRAM
+       clock hangs on its own branch above its interface registers, sized
+       after global routing. Insertion delay 274.2 ps. The skew over every
+       sink (80.1 ps) and the SRAM lead at FF (24.7 ps) still miss by 0.1
+       and 0.3 ps and are listed in signoff/pending.
+     - own clock check, run sram_branches
+   * - CL-2
+     - No full sign-off run had seen the committed sources with the outline
+       goal.
+     - serious
+     - A full run with ``--record`` on the committed sources.
+     - sign-off run of sram_branches (runs/README.rst)
+   * - CL-3
+     - The exception on merged registers listed the tensor and the
+       classifier whole.
+     - minor
+     - The classifier's entry names only the 36 threshold-product bits that
+       synthesis removes as unread. The tensor stays listed whole, since
+       the register check fails on every narrower list.
+     - sign-off check ``rtl``
+   * - CL-4
+     - At NUM_DIRECTIONS = 12 a class code of 12 to 15 would index past the
+       tap file's columns, and the equivalence check takes that read as
+       free.
+     - minor
+     - An assertion on every registered class code, with no change to the
+       netlist.
+     - every bench run; a patched classifier makes it fire
+   * - CL-5
+     - The kit's deck checked 80 of the die's 400 windows.
+     - minor
+     - The drc check is run again with two more seeds.
+     - runs/sram_branches.rst (DRC coverage)
+   * - CL-6
+     - Compiled byte code of the unit benches was committed.
+     - minor
+     - Removed, and ignored.
+     - .gitignore
+
+Integration trial review
+------------------------
+
+The section Integration trial of the plan and the trial's limits were
+reviewed by reading, with the sign-off command's help on levels, blocks and
+timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - IT-1
+     - With no registers of its own the trial's port budgets counted from
+       the ideal edge at its ``clk`` pin, while each copy's Liberty arcs
+       count from its own pin with about 300 ps of insertion, so every video
+       input would miss hold at FF.
+     - serious
+     - Register slices at the margins on a clock branch balanced to the
+       copies' registers.
+     - the trial's sign-off timing at SS and FF, and its flat timing
+   * - IT-2
+     - The trial's limits bound no budget on its video ports.
+     - serious
+     - The block's 400 ps and 355 ps stand on ``s0_vin_*``, ``s1_vin_*``,
+       ``s0_vout_*`` and ``s1_vout_*`` in ``func``.
+     - the trial's sdc and port checks
+   * - IT-3
+     - The trial's drop was judged at the command's default of 5%, while
+       the levels' drops add.
+     - serious
+     - The trial is fed in the block's bump pattern and held to 3% per
+       rail.
+     - the trial's drop check
+   * - IT-4
+     - A top grid on M8 and M9 cannot join the copies, whose own straps
+       fill those layers.
+     - serious
+     - The copies stand on the top's M9 pitch, the top's M9 straps lie on
+       their M9 pins, and the top's M8 stays in the channel and margins.
+     - the trial's grid, routing and LVS checks
+   * - IT-5
+     - The block's cell setting of 100,000 was said to be twice the
+       requirement.
+     - rejected
+     - None: it is a ceiling, and the outline goal comes from the frozen
+       netlist.
+     -
+   * - IT-6
+     - The two copies may leave ring reset a cycle apart, so a shift in that
+       cycle slips the chained ring by a bit.
+     - minor
+     - The first shift after ``rst_ring_n`` waits the specification's time
+       plus one ring cycle.
+     - the trial's bench (first shift at the sixth ring edge, both
+       configurations read back)

@@ -27,15 +27,20 @@ output_entries      37,744  GDS         +48.3     0        +9.1        1        
                                         (+55.4)            (+8.9)
 grid_and_stacks     37,744  GDS         +26.7     0        +6.7        2         0 (0)      19,779
                                         (+38.2)            (+8.8)
+sram_branches       37,736  GDS         +24.5     0        +8.7        1         0 (0)      20,031
+                                        (+28.6)            (+8.1)
 ==================  ======  ==========  ========  =======  ==========  ========  =========  ========
 
 The trial placements before any of these runs (trial_n8 and trial_n12) are
 in their own record: +43.5 and +48.9 ps of setup slack at placement with
 ideal clocks, and no negative slack. The full sign-off run on
-grid_and_stacks, made again on the committed sources with ``--record``,
-ended SIGNOFF PASS (28 checks passed, six not applicable). The project's own
-clock check then measured 371.6 ps of insertion delay at SS against the
-limit of 350 ps, so the block is not yet signed off (signoff/pending).
+grid_and_stacks ended SIGNOFF PASS, but the project's own clock check then
+measured 371.6 ps of insertion delay at SS against the limit of 350 ps. The
+run sram_branches rebuilt the clock tree to meet it (274.2 ps), and its full
+sign-off run on the committed sources, with ``--record``, ended SIGNOFF PASS
+(29 checks passed, five not applicable). Its clock check still misses the
+skew over every sink by 0.1 ps and the SRAM lead at FF by 0.3 ps
+(signoff/pending), so the block is not yet signed off.
 
 The cell counts are those of synthesis. The first two runs used the netlist
 before each line-buffer bank got its own registers in its macro channel, and
@@ -44,13 +49,15 @@ on a push. The runs bank_registers, lead_58_55, output_entries and
 grid_and_stacks were made through make in the project's build folder,
 plain_tree in that folder one stage at a time, and the others in a scratch
 folder with the same scripts. The clock figures of the earlier runs are in
-the record of the clock tree, and grid_and_stacks is the current database.
+the record of the clock tree, and sram_branches is the current database.
 
-Five records go with the table. Trial netlist through placement covers
+Six records go with the table. Trial netlist through placement covers
 trial_n8 and trial_n12, and RTL changes after the first layout gives the
 reasons for the three RTL changes. First routed database covers plain_tree
 and its sign-off run. Clock tree structure and SRAM lead covers the runs up to
-output_entries. SRAM stack gap and power grid covers grid_and_stacks.
+output_entries. SRAM stack gap and power grid covers grid_and_stacks, and SRAM clock
+branches and insertion delay covers sram_branches and the clock-tree
+attempts before it.
 
 .. image:: final_layout.png
-   :alt: routed grid_and_stacks layout, macros along the north edge
+   :alt: routed sram_branches layout, macros along the north edge

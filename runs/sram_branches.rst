@@ -132,6 +132,29 @@ clock skew between neighbours is a few ps, would remove most of them at
 their cause. The logic and data inputs are mostly the read-modify-write
 paths in the bank channels, whose registers share the SRAMs' early leaves.
 
+Sign-off
+--------
+
+The full run on the committed sources of sram_branches, with ``--record``,
+ended as below (excerpt of its report)::
+
+    setup/func/SS   0.028633 ns (at least 0), u_lane1.gain[2]$_DFF_P_/QN to u_lane1.gained[0][19]$_DFF_P_/D
+    hold/func/FF    0.008122 ns (at least 0), u_tensor.product_xx[0][1][2]$_DFF_P_/QN to u_tensor.product_xx[1][1][6]$_DFF_P_/SI
+    drop/VDD        1.7199 % (at most 3), 12 mV at u_linebuf.u_bank[0].u_narrow.u_ram (107.346, 130.368)
+    drop/VSS        1.5581 % (at most 3), 10.9 mV at u_linebuf.u_bank[0].u_narrow.u_ram (107.346, 129.984)
+    total           66.44 mW on the run test=workload,status=0,min_pixels_per_kcycle=2000, mode func, corner TT
+    mutants         30 of 30 caught; control 18 of 20 caught
+    PASS  rebuilt      4 of 4 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    SIGNOFF PASS hyannis_cup: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The project's own checks on the same database: scan shift through all nine
+chains passes (8 of 1,145 or 1,146 flops on ``clk``, 352 on ``ring_clk``),
+the four-state run passes, SLVT is 5.19 % of 47,715 cells, the utilization
+54.18 %, and the eight read ports close at SS. The clock check fails on the
+two figures above.
+
 Not checked here
 ----------------
 
