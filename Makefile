@@ -169,7 +169,7 @@ CHECK_MODES := func shift
 CHECK_CORNERS := SS TT FF
 CELL_MODELS = $(CHECK_DIR)/cell_models.v
 MACRO_MODEL_FILES := $(shell python3 -c 'import json; print(" ".join(f for m in json.load(open("design.json"))["macros"] for f in m["model"]))')
-OWN_CHECKS := scan-shift xcheck clock-check cell-check read-port-check
+OWN_CHECKS := scan-shift xcheck clock-check cell-check read-port-check read-port-report clock-report
 
 # $(call check_layout,SCRIPT,MODE,CORNER,OUT)
 check_layout = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK_SDC) CHECK_TREE=$(CHECK_TREE) \
