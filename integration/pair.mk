@@ -1,7 +1,7 @@
 # The integration trial cup_pair: its synthesis, layout, GDS, early sign-off run and flat timing.
 include $(TOOLS_DIR)/pair.mk
 
-.PHONY: pair-synth pair-place pair-final pair-early pair-flat pair-flat-selftest pair-clean
+.PHONY: pair-synth pair-place pair-final pair-early pair-flat pair-flat-selftest pair-lef-selftest pair-clean
 
 PAIR := cup_pair
 PAIR_BUILD := build/pair
@@ -136,6 +136,19 @@ pair-flat-selftest: $(PAIR_FLOW)/13_final.v $(PAIR_FLOW)/13_final_SS.spef integr
 	    echo "flat timing passed a copy without parasitics"; false; fi
 	grep -m1 '^FAIL u_stripe1: [0-9]* drivers without parasitics' $(PAIR_FLAT_SELFTEST)/flat_func.log
 	@echo "pair-flat-selftest: the flat run failed on a copy without parasitics"
+
+# The abstract's copy must be refused when the view's M9 pins are not the block's drawn M9.
+PAIR_LEF_SELFTEST := $(PAIR_BUILD)/lef_selftest
+
+pair-lef-selftest: integration/scripts/block_lef.py
+	rm -rf $(PAIR_LEF_SELFTEST) && mkdir -p $(PAIR_LEF_SELFTEST)
+	awk '/LAYER M9 ;/ { m9 = 1 } m9 && /RECT/ && !moved { $$5 = $$5 + 0.5; moved = 1 } { print }' \
+	    $(PAIR_VIEWS)/hyannis_cup.lef > $(PAIR_LEF_SELFTEST)/long_pin.lef
+	if $(PYTHON_EXE) integration/scripts/block_lef.py $(PAIR_LEF_SELFTEST)/long_pin.lef $(PAIR_BLOCK_GDS) \
+	    $(PAIR_LEF_SELFTEST)/hyannis_cup.lef > $(PAIR_LEF_SELFTEST)/block_lef.log 2>&1; then \
+	    echo "the abstract's copy passed an M9 pin that the layout does not draw"; false; fi
+	grep -m1 'is not the M9 supply pins of' $(PAIR_LEF_SELFTEST)/block_lef.log
+	@echo "pair-lef-selftest: the abstract's copy was refused for a pin that the layout does not draw"
 
 pair-clean:
 	rm -rf $(PAIR_BUILD) build/signoff/$(PAIR).early
