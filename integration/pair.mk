@@ -1,4 +1,4 @@
-# The integration trial cup_pair: its synthesis, layout, GDS, early sign-off run and flat timing.
+# integration trial cup_pair
 include $(TOOLS_DIR)/pair.mk
 
 .PHONY: pair-synth pair-place pair-final pair-early pair-flat pair-flat-selftest pair-lef-selftest pair-clean

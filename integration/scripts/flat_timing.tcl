@@ -1,6 +1,4 @@
-# Times cup_pair in one mode, either flat, with each copy's final netlist and parasitics under its
-# instance, or with the copies as their Liberty views. The flat run compares each boundary's slack with
-# the Liberty run's, and fails on a missing parasitic file, an unlinked copy or a negative slack.
+# one mode of cup_pair, flat or with the copies as their Liberty views
 set view $::env(FLAT_VIEW)
 set mode $::env(FLAT_MODE)
 set out_dir $::env(FLAT_OUT)
