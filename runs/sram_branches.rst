@@ -155,10 +155,27 @@ the four-state run passes, SLVT is 5.19 % of 47,715 cells, the utilization
 54.18 %, and the eight read ports close at SS. The clock check fails on the
 two figures above.
 
+DRC coverage
+------------
+
+The kit's deck checks 80 of the die's 400 windows in a run. On this
+database the drc check was run twice more alone, with ``--seed 2`` and
+``--seed 3``, each with its own output folder::
+
+    PASS  drc          3 of 3 items passed, 794 s
+            note: 33588 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  drc          3 of 3 items passed, 786 s
+            note: 32971 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The three draws checked 160 different windows together, 40 % of the die
+(31, 33 and 29 windows were drawn twice between pairs of runs). The windows
+were told apart by the centre of their clipped metal shapes. No draw found a
+marker outside the stock rules.
+
 Not checked here
 ----------------
 
 The SRAM timing rests on typical-only views with doubled derates, so the
 leads and the hold at the macros are estimates. The trials that were not
 kept were judged by the clock check on their extracted layouts only, without
-a sign-off run.
+a sign-off run. The deck has still not seen 240 of the die's 400 windows.
