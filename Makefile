@@ -10,7 +10,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: tools-present all synth floorplan place cts route final views views-commit clock-report equiv bench early floorplan-check ci signoff clean FORCE
+.PHONY: tools-present all synth floorplan place cts route final views views-commit pair-ci clock-report equiv bench early floorplan-check ci signoff clean FORCE
 
 all: final
 
@@ -105,7 +105,8 @@ $(VIEWS_DIR)/inputs.sha256: $(FLOW_RESULTS)/14_final.odb $(FLOW_RESULTS)/14_fina
 
 VIEW_INPUTS := $(VIEWS_DIR)/inputs.sha256
 
-$(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: $(VIEW_INPUTS)
+$(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP).gds \
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef &: $(VIEW_INPUTS)
 	VIEW_CORNER=slow $(call run_pnr_step,flow/views.tcl,views_slow)
 
 $(VIEWS_DIR)/$(TOP)_typical.lib: $(VIEW_INPUTS)
@@ -142,7 +143,11 @@ early: $(PLACE_DEF)
 floorplan-check: $(PLACE_DEF)
 	FLOORPLAN_DEF=$(PLACE_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl
 
-ci: tools-present bench place equiv early floorplan-check
+ci: tools-present bench place equiv early floorplan-check pair-ci
+
+# The trial's early run reads the block's views, so the block is built to its views first.
+pair-ci: views
+	$(MAKE) --no-print-directory pair-early
 
 # the own checks run even when the sign-off run fails, and either failure fails the target
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views

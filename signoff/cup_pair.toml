@@ -1,10 +1,6 @@
 include = "signoff/cup_pair.limits.toml"
 design = "integration/design.json"
 
-# The block's views are those of its build until its LEF and Liberty are committed (-D views=views).
-[vars]
-views = "build/hyannis_cup/flow/views"
-
 [files]
 synth = "build/pair/synth/cup_pair.v"
 def = "build/pair/flow/13_final.def"
@@ -92,8 +88,8 @@ load_ff = 10.0
 [[macro]]
 name = "hyannis_cup"
 lef = "build/pair/views/hyannis_cup.lef"
-gds = "$views/hyannis_cup.gds"
-lib = { SS = "$views/hyannis_cup_slow.lib", TT = "$views/hyannis_cup_typical.lib", FF = "$views/hyannis_cup_fast.lib" }
+gds = "build/hyannis_cup/flow/views/hyannis_cup.gds"
+lib = { SS = "views/hyannis_cup_slow.lib", TT = "views/hyannis_cup_typical.lib", FF = "views/hyannis_cup_fast.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
