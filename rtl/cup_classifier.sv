@@ -2,6 +2,9 @@ module cup_classifier
   import cup_pkg::*;
 (
   input  logic                             clk,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic                             reset_n,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic                             stage_enable,
   input  logic                             scan_en,
   input  logic [2:0][6:0]                  coh_threshold,
@@ -191,11 +194,12 @@ module cup_classifier
     end
   end
 
-  // Codes from NUM_DIRECTIONS up have no column in the tap file. Unknown codes before the first load are left to
-  // the four-state checks.
+  // Codes from NUM_DIRECTIONS up have no column in the tap file. The registers hold any value at power-up and
+  // load through open stage gates all through a core reset, so the check starts when the reset pin is released.
+  // Unknown codes are left to the four-state checks.
   if (NUM_DIRECTIONS < 2 ** DIRECTION_BITS) begin : g_direction_range
     for (genvar pixel = 0; pixel < 2; pixel++) begin : g_pixel
-      direction_in_range: assert property (@(posedge clk)
+      direction_in_range: assert property (@(posedge clk) disable iff (!reset_n)
         !$isunknown(direction[pixel]) |-> int'(direction[pixel]) < NUM_DIRECTIONS);
     end
   end

@@ -2,6 +2,9 @@ module cup_tapfile
   import cup_pkg::*;
 (
   input  logic                             clk,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic                             reset_n,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic                             stage_enable,
   input  logic                             scan_en,
   input  logic [3:0][2:0][9:0]             file_column,
@@ -77,9 +80,9 @@ module cup_tapfile
         selected_direction <= direction[lane];
       end
 
-      // as in the classifier, a code from NUM_DIRECTIONS up has no column here
+      // as in the classifier, a code from NUM_DIRECTIONS up has no column here, checked once the reset pin is released
       if (NUM_DIRECTIONS < 2 ** DIRECTION_BITS) begin : g_direction_range
-        direction_in_range: assert property (@(posedge clk)
+        direction_in_range: assert property (@(posedge clk) disable iff (!reset_n)
           !$isunknown(selected_direction) |-> int'(selected_direction) < NUM_DIRECTIONS);
       end
 

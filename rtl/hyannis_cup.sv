@@ -214,6 +214,7 @@ module hyannis_cup
 
   cup_classifier u_classifier (
     .clk           (clk),
+    .reset_n       (rst_n),
     .stage_enable  (stage_enable),
     .scan_en       (scan_en),
     .coh_threshold (stream_config.coh_threshold),
@@ -227,6 +228,7 @@ module hyannis_cup
 
   cup_tapfile u_tapfile (
     .clk          (clk),
+    .reset_n      (rst_n),
     .stage_enable (stage_enable),
     .scan_en      (scan_en),
     .file_column  (file_column),

@@ -14,6 +14,7 @@ module tb_classifier;
 
   cup_classifier u_classifier (
     .clk(clk),
+    .reset_n(1'b1),
     .stage_enable(stage_enable),
     .scan_en(scan_en),
     .coh_threshold(coh_threshold),

@@ -72,6 +72,7 @@ module tb_datapath;
 
   cup_classifier u_classifier (
     .clk(clk),
+    .reset_n(1'b1),
     .stage_enable(stage_enable),
     .scan_en(scan_en),
     .coh_threshold(stream_config.coh_threshold),
@@ -85,6 +86,7 @@ module tb_datapath;
 
   cup_tapfile u_tapfile (
     .clk(clk),
+    .reset_n(1'b1),
     .stage_enable(stage_enable),
     .scan_en(scan_en),
     .file_column(file_column),
