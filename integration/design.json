@@ -73,6 +73,10 @@
   "model": "model/cup_model.py",
   "macros": [
     {
+      "name": "hyannis_cup",
+      "model": []
+    },
+    {
       "name": "fakeram7_256x256",
       "model": [
         "rtl/models/fakeram7_256x256.sv"
