@@ -149,10 +149,14 @@ ci: tools-present bench place equiv early floorplan-check pair-ci
 pair-ci: views
 	$(MAKE) --no-print-directory pair-early
 
-# the own checks run even when the sign-off run fails, and either failure fails the target
+# Both levels are built and signed off, the trial after the block, whose passing run it needs. The own
+# checks and the trial run even when the block's run fails, and any failure fails the target.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory pair-final pair-flat || status=1; \
+	signoff run signoff/cup_pair.toml -j $(SIGNOFF_CORES) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).bench build/signoff/$(TOP).early

@@ -3,15 +3,140 @@ Integration notes
 
 Hyannis-CUP is delivered as one flat hard block, ``hyannis_cup``, for the
 chip's picture-quality processor, which places two copies, one for each
-vertical stripe. This page lists what the top level needs to place, clock,
+vertical stripe. This page gives what the top level needs to place, clock,
 power and time the block. Ports and the programmable fields are in the
-interface specification.
+interface specification. Figures are those of the run sram_branches
+(runs/README.rst) unless a row names another.
+
+Outline and pins
+----------------
+
+The block is 241.866 um wide and 153.36 um tall (37,092.6 um2, 1.58:1), with
+its origin at the southwest corner. It is placed R0. Signal pins lie on the
+die edge, 0.108 um apart within a group.
+
+=========================  ====  =====  ==================================
+pins                       edge  layer  position along the edge (um)
+=========================  ====  =====  ==================================
+``vin_cb[9:0]``            west  M4     y 58.85 to 59.71
+``vin_cr[9:0]``            west  M4     y 59.81 to 60.67
+``vin_eol``                west  M4     y 60.77
+``vin_luma[19:0]``         west  M4     y 60.86 to 62.69
+``vin_ready``              west  M4     y 62.78
+``vin_sof``                west  M4     y 62.88
+``vin_valid``              west  M4     y 62.98
+``vout_eol``               east  M4     y 22.46
+``vout_pixel[59:0]``       east  M4     y 22.56 to 28.22
+``vout_ready``             east  M4     y 28.32
+``vout_sof``               east  M4     y 28.42
+``vout_valid``             east  M4     y 28.51
+``clk``                    south M5     x 2.69
+``rst_n``                  south M5     x 3.79
+``ring_clk``               south M5     x 4.85
+``rst_ring_n``             south M5     x 5.95
+``ring_in``                south M5     x 7.01
+``ring_shift``             south M5     x 8.11
+``ring_commit``            south M5     x 9.17
+``ring_out``               south M5     x 10.27
+``ring_pending``           south M5     x 11.33
+``scan_en``                south M5     x 12.43
+``scan_in[8:0]``           south M5     x 13.49 to 22.13
+``scan_out[8:0]``          south M5     x 23.23 to 31.87
+=========================  ====  =====  ==================================
+
+Signals of the block use M1 to M7. M8 and M9 carry power only, and the
+abstract obstructs all of M8 and M9 over the block apart from its supply
+pins.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on M9, 23 straps of each net 1.8 um wide,
+running north-south across the whole block on a pitch of 10.8 um. A top's
+M9 straps must lie exactly on these pins, so a copy is placed on the top's
+M9 pitch, and the top's M8 must stay off the block.
+
+The grid was sized for the chip's bumps, about 43 um apart on every fourth
+M9 strap of each rail. The drop analysis feeds each rail at 18 points where
+such a strap crosses an M8 strap of the block:
+
+=====  ============================================  ==========================
+rail   x of the fed straps (um)                      y of the feed points (um)
+=====  ============================================  ==========================
+VDD    7.76, 50.96, 94.16, 137.36, 180.56, 223.76    29.36, 72.56, 115.76
+VSS    4.16, 47.36, 90.56, 133.76, 176.96, 220.16    36.56, 79.76, 122.96
+=====  ============================================  ==========================
+
+With these points the static drop at the workload's power is 1.72% on VDD
+and 1.56% on VSS, against the specification's 3% per rail. In a hierarchy
+the drops of the levels add, so the chip's grid must leave the block that
+share of the supply. The power at the workload at TT is 66.4 mW, of which
+39.8 mW are the SRAM macros. Every power figure that rests on the macros is
+an estimate: they have only a typical view, and the analysis adds 3.0 mW
+for each 256x256 and 0.6 mW for each 256x32.
+
+Clocks and timing
+-----------------
+
+The block is timed with its clock latency propagated from the ``clk`` pin.
+From the extracted layout, without derates, the registers see the clock
+249.6 to 274.2 ps after the pin at SS and 157.5 to 178.1 ps at FF, with a
+mean of 260.0 ps at SS. The SRAM clock pins come 194.1 to 211.2 ps after the
+pin at SS. The Liberty views carry the insertion delay that a top balances
+to as the ``clk`` pin's ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs. The neighbouring stages of the chip should be clocked at the block's
+mean register arrival, because the block's port budgets count from there.
+
+=========================  =======  =============  ==============
+ports                      mode     input delay    output delay
+=========================  =======  =============  ==============
+``vin_*``, ``vout_ready``  func     400 ps
+``vout_*``, ``vin_ready``  func                    355 ps
+``ring_*``                 func     5 ns           5 ns
+every port                 shift    2 ns           2 ns
+=========================  =======  =============  ==============
+
+Every video output is driven straight from a flop, and every video input
+but ``vout_ready`` goes straight into a flop. The ring clock is asynchronous
+to the core clock.
+
+The reset pins are asynchronous. ``rst_n`` must be held low for at least 8
+``clk`` cycles and ``rst_ring_n`` for at least 4 ``ring_clk`` cycles, with
+both asserted at power-up. The first ``ring_shift`` after ``rst_ring_n``
+rises may come at the fifth ``ring_clk`` edge. Where two copies share the
+ring reset, they may leave it a cycle apart, so the first shift then waits
+one ring cycle more.
+
+Scan
+----
+
+In scan shift both clocks run at 200 MHz and ``scan_en`` is high. The
+SDFH scan flops have only an inverted output, so a chain inverts its data
+at every stage, and the chain ends with an inverter where it would
+otherwise invert overall. The chains, their order and each flop's polarity
+are written with the layout (``scan_chains.txt``).
+
+=====  ============  ==============  ======  ==============================
+chain  clock         ports           flops   scan_out against scan_in
+=====  ============  ==============  ======  ==============================
+0      ``clk``       bit 0           1,145   true
+1      ``clk``       bit 1           1,146   true
+2      ``clk``       bit 2           1,145   true
+3      ``clk``       bit 3           1,146   true
+4      ``clk``       bit 4           1,146   true
+5      ``clk``       bit 5           1,145   true
+6      ``clk``       bit 6           1,146   true
+7      ``clk``       bit 7           1,146   true
+8      ``ring_clk``  bit 8           352     true
+=====  ============  ==============  ======  ==============================
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the routed database under
-build/hyannis_cup/flow/views.
+build/hyannis_cup/flow/views. The LEF and the three Liberty files are
+committed under views/ as well, and the sign-off run holds the committed
+files to the ones built again (its check ``rebuilt``).
 
 ==========================  ===============================================
 view                        content
@@ -19,59 +144,47 @@ view                        content
 ``hyannis_cup.gds``         layout, cells and macros merged
 ``hyannis_cup.lef``         abstract with pins, obstructions and M9 supplies
 ``hyannis_cup_slow.lib``    timing model at SS (0.63 V, 100 C)
+``hyannis_cup_typical.lib`` timing model at TT
 ``hyannis_cup_fast.lib``    timing model at FF
 ``hyannis_cup.v``           final netlist with scan
 ``hyannis_cup.spef``        parasitics of the final layout
 ``hyannis_cup.sdc``         the functional-mode constraints
 ==========================  ===============================================
 
-The views have been built but not yet read by a consumer. Only the
-clock-to-output of the fast model was compared with the slow one (smaller,
-as it must be). The block is not signed off (README), so the views are
-those of the best routed database.
-
 Each timing model is written in a session with only its own corner loaded,
 because a session with several corners gives the fast view the slow clock
-to output and hides hold misses at the top. The models are written from a
-constraint file without the port driving cells, so the driver is not
-counted into every arc.
+to output and hides hold misses at the top. The models are written from the
+functional constraints without the port driving cells, so the driver is not
+counted into every arc. Each Liberty header marks the block's power figures
+as resting on estimated SRAM power.
 
-Power figures that rest on the SRAM macros are estimates: the macros have
-only a typical view, and the analysis adds 3.0 mW for each 256x256 and
-0.6 mW for each 256x32.
+Integration trial
+-----------------
 
-Placement and pins
-------------------
+The views were read by a trial chip level, ``cup_pair`` (integration/),
+which places two copies as the chip will and times them as its integrator
+would. The copies stand R0 one above the other on the top's M9 pitch, 172.8
+um apart (four bump rows), with register slices of the neighbouring stages
+at the west and east margins. The top's M9 straps lie on the copies' M9
+pins and its grid is fed in the block's bump pattern. The record is
+runs/pair_trial.rst and the trial's own description integration/layout.rst.
 
-The block is a rectangle of about 1.6:1 with the long side east-west. The
-``clk`` pin sits at the southwest corner, where the chip's display clock
-spine ends. Video enters on the west edge and leaves on the east edge, so
-the two copies and their neighbours abut along the data flow. The ring and
-scan pins are on the south edge next to the corner. Signal pins are on M4
-to M7. M8 and M9 carry power only, and the block's VDD and VSS pins are M9
-straps.
+What the trial showed:
 
-Clock and timing
-----------------
+* The LEF can be placed and routed to as it stands, but it obstructs all of
+  M9 and its M9 pins end 2.15 um inside the block's edges, so a top strap
+  that crosses the edge to reach a pin is a short against the obstruction.
+  The trial reads a copy of the abstract with M9 opened in those gaps, made
+  by a script that first checks in the GDS that the block draws no M9 there.
+* The Liberty views time the boundary paths as the flat netlists do: the
+  slack of every path between a slice and a copy agrees within 9 ps at SS
+  and FF (flat timing with each copy's final netlist and parasitics).
+* The insertion delay in the views is a range, and balancing the slices to
+  its middle leaves the output slices clocked up to 18 ps before the block's
+  registers at SS. A chip should balance its neighbouring stages to the
+  block's mean register arrival given above.
+* The trial's power and drop checks did not run: its locked limits name the
+  SRAM masters, which are no macros at that level (signoff/pending).
 
-The block is timed with its clock latency propagated from the ``clk`` pin.
-The insertion delay is at most 350 ps at SS, so that the block balances with
-the neighbouring stages, and the port budgets count from the mean clock
-arrival at the registers. The budgets are 400 ps of input delay on
-``vin_*`` and ``vout_ready``, 355 ps of output delay on ``vout_*`` and
-``vin_ready``, and 5 ns on the ring ports against ``ring_clk``. The ring
-clock is asynchronous to the core clock. The reset pins are asynchronous and
-must be held low for at least 8 ``clk`` cycles and 4 ``ring_clk`` cycles,
-with both asserted at power-up.
-
-In scan shift both clocks run at 200 MHz and ``scan_en`` is high. Chains 0
-to 7 are on ``clk`` and chain 8 on ``ring_clk``. The SDFH scan flops have
-only an inverted output, so a chain may invert its data. The chain lengths
-and polarities are written with the layout (``scan_chains.txt``).
-
-Power
------
-
-The static drop budget of the block is 3% per rail at the workload's power.
-In a hierarchy the drops of the levels add, so the chip's grid must leave
-the block that share of the supply.
+No acceptance beyond the trial is claimed: the views have not been read by
+the chip's own flow.

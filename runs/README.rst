@@ -51,13 +51,15 @@ plain_tree in that folder one stage at a time, and the others in a scratch
 folder with the same scripts. The clock figures of the earlier runs are in
 the record of the clock tree, and sram_branches is the current database.
 
-Six records go with the table. Trial netlist through placement covers
+Eight records go with the table. Trial netlist through placement covers
 trial_n8 and trial_n12, and RTL changes after the first layout gives the
-reasons for the three RTL changes. First routed database covers plain_tree
+reasons for the RTL changes. First routed database covers plain_tree
 and its sign-off run. Clock tree structure and SRAM lead covers the runs up to
 output_entries. SRAM stack gap and power grid covers grid_and_stacks, and SRAM clock
 branches and insertion delay covers sram_branches and the clock-tree
-attempts before it.
+attempts before it, and the read-port and clock reports of sram_branches
+hold the two reports that the requirements ask for. Integration trial on
+the views of sram_branches covers the trial level ``cup_pair``.
 
 .. image:: final_layout.png
    :alt: routed sram_branches layout, macros along the north edge
