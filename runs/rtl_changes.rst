@@ -77,3 +77,16 @@ of 0 made all ten assertions fail in Verilator and in the simulator::
 In the simulator, which runs on after a failed assertion, the bench's own
 output comparison still passed on that copy, because a flat region gives
 the same result in every direction. Only the assertion catches such a code.
+
+The trial level's gate-level runs, which start the RTL of both copies from
+a random state, then failed on these assertions before the first load: the
+direction registers have no reset and may hold any code at power-up. Each
+assertion now starts when the ``rst_n`` pin is released. The registers load
+through open stage gates throughout a core reset, from logic that gives no
+code of NUM_DIRECTIONS or more, so every code checked after the release is
+one that the classifier made. The classifier and the tap file take the pin
+as an input that only the assertions read. Synthesis again gave the same
+netlist byte for byte (SHA-256 starting 3772d1d3a581), and the same copy of
+the classifier that gives code 12 made the bench fail in Verilator::
+
+    [8000] %Error: cup_tapfile.sv:85: Assertion failed in cup_tb.dut.u_tapfile.g_lane[0].g_row[0].g_direction_range.direction_in_range: 'assert' failed.
