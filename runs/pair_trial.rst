@@ -98,7 +98,30 @@ flat in that mode, and the clock balance is read in ``func`` alone.
 Sign-off
 --------
 
-SIGNOFF
+The full run of ``cup_pair`` with ``--record`` followed the block's run
+with ``--release`` (SIGNOFF PASS, 30 checks) on the same GDS and RTL, on
+commit 3e4454b. It ended open on the two checks that its locked limits stop
+(excerpt of its report)::
+
+    setup/func/SS   0.03401 ns (at least 0), s0_vout_ready to u_output0.skid[3]$_DFFE_PP_/D
+    hold/func/FF    0.002175 ns (at least 0)
+    port_skew/func/SS/clk 0.012318 ns (at most 0.0444); 0 of 428 port registers over
+    mutants         28 of 30 caught (1 others proved equivalent); control 19 of 20 caught (2 set aside)
+    PASS  levels       1 of 1 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed   (209 of the die's 1044 windows)
+    OPEN  power        power.macro_mw: fakeram7_256x256 must be a macro of the layout, with a power above zero
+    OPEN  ir           the same
+    SIGNOFF OPEN cup_pair (not signed off): 26 passed; open: power, ir
+
+The bench ran all eight runs of the trial, both stripes bit-exact against
+the model, with the IT-6 ring test in each. Coverage at this level was 99.4 %
+of lines and 98.1 % of branches. Three mutants survive at this level, and
+each is a weakness of the trial's bench rather than of the block's:
+``u_stripe1.u_reset_core.reset`` stuck at 0 (the trial's resets are shared
+and no run resets one copy in mid-traffic), a constant bit in the chroma
+clamp of ``u_stripe1.u_window`` and ``u_stripe0.u_linebuf.fetch_bank[3]``
+stuck at 1 (the block's own bench catches both).
 
 Not checked here
 ----------------

@@ -1,4 +1,17 @@
 name,figure,value
+cup_pair,bench_cycles,21317
+cup_pair,cell_area_um2,307.478
+cup_pair,core_area_um2,99134.6
+cup_pair,die_area_um2,101887
+cup_pair,excepted_endpoints,32
+cup_pair,exceptions,10
+cup_pair,hold_slack_ns,0.002175
+cup_pair,max_delays_ns,15.888
+cup_pair,period_ns,0.888
+cup_pair,setup_slack_ns,0.03401
+cup_pair,synth_cells,1359
+cup_pair,timed_endpoints,2298
+cup_pair,wire_length_um,20480.1
 hyannis_cup,bench_cycles,21328
 hyannis_cup,bench_first_output_ns,2351
 hyannis_cup,bench_last_output_ns,16899
