@@ -14,7 +14,9 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing $upper_width -pitch $upper_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing $upper_width -pitch $upper_pitch -offset 2.0
+# The M9 straps run out to the die edge, so that a top's straps on the same pitch meet them at the block's
+# boundary rather than inside its obstruction.
+add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing $upper_width -pitch $upper_pitch -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
