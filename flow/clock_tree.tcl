@@ -163,6 +163,69 @@ foreach iterm $sram_clocks {
     puts "clock tree: [$sram getName] on [$node getName] through [$buffer getName], beside [$anchor getName]"
     incr index
 }
+
+# A gate clone with only a few sinks is clocked 15 to 20 ps before a full one, which the tree builder does
+# not see behind the clone's input. Where such a clone clocks registers in front of an SRAM, it sets the
+# SRAM's lead, so its sinks join the nearest clone of the same gate that has room, and the empty clone is
+# removed. Clones of one gate share their enable and test enable, so the registers keep their clock.
+proc sink_count {gate} {
+    llength [clock_loads [[$gate findITerm GCLK] getNet]]
+}
+set gate_groups [dict create]
+foreach gate [$block getInsts] {
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+        dict lappend gate_groups "[[[$gate findITerm ENA] getNet] getName] [[[$gate findITerm SE] getNet] getName]" [$gate getName]
+    }
+}
+set small_gates [dict create]
+foreach iterm $sram_clocks {
+    foreach register [driving_registers [$iterm getInst]] {
+        set net [[$register findITerm CLK] getNet]
+        foreach driver [$net getITerms] {
+            set gate [$driver getInst]
+            if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]] && [sink_count $gate] <= $small_leaf_size} {
+                dict set small_gates [$gate getName] $gate
+            }
+        }
+    }
+}
+set joined 0
+set join_distance [expr {round($small_leaf_distance * [$block getDbUnitsPerMicron])}]
+foreach gate [dict values $small_gates] {
+    set key "[[[$gate findITerm ENA] getNet] getName] [[[$gate findITerm SE] getNet] getName]"
+    set loads [clock_loads [[$gate findITerm GCLK] getNet]]
+    lassign [$gate getLocation] x y
+    set target {}
+    foreach name [dict get $gate_groups $key] {
+        set other [$block findInst $name]
+        if {$other eq "NULL" || $other eq $gate || [dict exists $small_gates $name]} {
+            continue
+        }
+        set count [sink_count $other]
+        if {$count <= $small_leaf_size || $count + [llength $loads] > $clock_cluster_size} {
+            continue
+        }
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance <= $join_distance && (![llength $target] || $distance < [lindex $target 0])} {
+            set target [list $distance $other]
+        }
+    }
+    if {![llength $target]} {
+        puts "clock tree: [$gate getName] keeps its [llength $loads] sinks, no clone of its gate has room nearby"
+        continue
+    }
+    set other [lindex $target 1]
+    set gate_name [$gate getName]
+    move_loads $loads [[$other findITerm GCLK] getNet]
+    set empty [[$gate findITerm GCLK] getNet]
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $empty
+    incr joined
+    puts [format "clock tree: %d sinks of %s join %s, %.1f um away" [llength $loads] $gate_name [$other getName] \
+        [expr {double([lindex $target 0]) / [$block getDbUnitsPerMicron]}]]
+}
+puts "clock tree: $joined small gate clones in front of the SRAMs joined to full ones"
 global_connect
 detailed_placement
 

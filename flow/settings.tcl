@@ -117,6 +117,10 @@ set clock_leaf_buffer BUFx6f_ASAP7_75t_SL
 # interface registers.
 set sram_clock_levels 3
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+# Gate clones with this many sinks or fewer that clock an SRAM's interface registers join a full clone of
+# their gate within this distance in um.
+set small_leaf_size 3
+set small_leaf_distance 20.0
 set clock_trunk_layers M6-M7
 
 # post-tree repair
