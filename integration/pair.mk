@@ -101,27 +101,31 @@ pair-final: $(PAIR_FINAL_DEF) $(PAIR_FINAL_GDS)
 pair-early: $(PAIR_PLACE_DEF) $(PAIR_BLOCK_LEF)
 	signoff run $(PAIR_CONFIG) -j $(PAIR_THREADS) --early $(PAIR_PLACE_DEF)
 
-# Flat timing, in each mode first with the copies as their Liberty views and then flat, with each copy's
-# final netlist and parasitics under its instance. The flat run compares the two.
+# Flat timing, in each mode and corner first with the copies as their Liberty views and then flat, with
+# each copy's final netlist and parasitics under its instance. Setup is timed at SS and hold at FF. The
+# flat run at FF compares both corners with the Liberty runs, so SS must come first.
 PAIR_FLAT_DIR := $(PAIR_BUILD)/flat
 PAIR_MODES := func shift
+PAIR_CORNERS := SS FF
 
-# $(call flat_timing,VIEW,MODE,OUT_DIR,SPEF_STRIPE0,SPEF_STRIPE1)
-flat_timing = FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_OUT=$(3) FLAT_SDC=integration/constraints/$(2).sdc \
+# $(call flat_timing,VIEW,MODE,CORNER,OUT_DIR,SPEF_STRIPE0,SPEF_STRIPE1)
+flat_timing = FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(4) FLAT_SDC=integration/constraints/$(2).sdc \
     FLAT_TOP_NETLIST=$(PAIR_FLOW)/13_final.v FLAT_TOP_SPEF=$(PAIR_FLOW)/13_final_SS.spef \
     FLAT_BLOCK_LIB_SS=$(PAIR_VIEWS)/hyannis_cup_slow.lib FLAT_BLOCK_LIB_FF=$(PAIR_VIEWS)/hyannis_cup_fast.lib \
     FLAT_BLOCK_NETLIST=$(PAIR_BLOCK_NETLIST) FLAT_BLOCK_SDC=$(PAIR_BLOCK_SDC) \
-    FLAT_SPEF_u_stripe0=$(4) FLAT_SPEF_u_stripe1=$(5) \
-    sta -no_init -no_splash -threads $(PAIR_THREADS) -exit integration/scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1 \
-    || { grep -E '^(FAIL|FLAT TIMING|Error)' $(3)/$(1)_$(2).log; false; }
+    FLAT_SPEF_u_stripe0=$(5) FLAT_SPEF_u_stripe1=$(6) \
+    sta -no_init -no_splash -threads $(PAIR_THREADS) -exit integration/scripts/flat_timing.tcl > $(4)/$(1)_$(2)_$(3).log 2>&1 \
+    || { grep -E '^(FAIL|FLAT TIMING|Error)' $(4)/$(1)_$(2)_$(3).log; false; }
 
 pair-flat: $(PAIR_FLOW)/13_final.v $(PAIR_FLOW)/13_final_SS.spef integration/scripts/flat_timing.tcl $(PAIR_SDC_FILES)
 	rm -rf $(PAIR_FLAT_DIR) && mkdir -p $(PAIR_FLAT_DIR)
 	status=0; \
 	for mode in $(PAIR_MODES); do \
-	    $(call flat_timing,liberty,$$mode,$(PAIR_FLAT_DIR),,) || status=1; \
-	    $(call flat_timing,flat,$$mode,$(PAIR_FLAT_DIR),$(PAIR_BLOCK_SPEF),$(PAIR_BLOCK_SPEF)) || status=1; \
-	    grep -E '^(FAIL|FLAT TIMING)' $(PAIR_FLAT_DIR)/flat_$$mode.log || true; \
+	    for corner in $(PAIR_CORNERS); do \
+	        $(call flat_timing,liberty,$${mode},$${corner},$(PAIR_FLAT_DIR),,) || status=1; \
+	        $(call flat_timing,flat,$${mode},$${corner},$(PAIR_FLAT_DIR),$(PAIR_BLOCK_SPEF),$(PAIR_BLOCK_SPEF)) || status=1; \
+	        grep -E '^(FAIL|FLAT TIMING)' $(PAIR_FLAT_DIR)/flat_$${mode}_$${corner}.log || true; \
+	    done; \
 	done; \
 	cat $(PAIR_FLAT_DIR)/boundaries_*.txt $(PAIR_FLAT_DIR)/clock_*.txt 2> /dev/null || true; \
 	exit $$status
@@ -131,10 +135,12 @@ PAIR_FLAT_SELFTEST := $(PAIR_BUILD)/flat_selftest
 
 pair-flat-selftest: $(PAIR_FLOW)/13_final.v $(PAIR_FLOW)/13_final_SS.spef integration/scripts/flat_timing.tcl $(PAIR_SDC_FILES)
 	rm -rf $(PAIR_FLAT_SELFTEST) && mkdir -p $(PAIR_FLAT_SELFTEST)
-	$(call flat_timing,liberty,func,$(PAIR_FLAT_SELFTEST),,)
-	if $(call flat_timing,flat,func,$(PAIR_FLAT_SELFTEST),$(PAIR_BLOCK_SPEF),); then \
-	    echo "flat timing passed a copy without parasitics"; false; fi
-	grep -m1 '^FAIL u_stripe1: [0-9]* drivers without parasitics' $(PAIR_FLAT_SELFTEST)/flat_func.log
+	for corner in $(PAIR_CORNERS); do \
+	    $(call flat_timing,liberty,func,$${corner},$(PAIR_FLAT_SELFTEST),,); \
+	    if $(call flat_timing,flat,func,$${corner},$(PAIR_FLAT_SELFTEST),$(PAIR_BLOCK_SPEF),); then \
+	        echo "flat timing passed a copy without parasitics at $${corner}"; false; fi; \
+	    grep -m1 '^FAIL u_stripe1: [0-9]* drivers without parasitics' $(PAIR_FLAT_SELFTEST)/flat_func_$${corner}.log; \
+	done
 	@echo "pair-flat-selftest: the flat run failed on a copy without parasitics"
 
 # The abstract's copy must be refused when the view's M9 pins are not the block's drawn M9.

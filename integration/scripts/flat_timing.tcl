@@ -1,11 +1,11 @@
-# one mode of cup_pair, flat or with the copies as their Liberty views
+# one mode and one corner of cup_pair, flat or with the copies as their Liberty views
 set view $::env(FLAT_VIEW)
 set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
 set out_dir $::env(FLAT_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set block_instances {u_stripe0 u_stripe1}
-set corners {SS FF}
 file mkdir $out_dir
 set failures {}
 
@@ -14,22 +14,31 @@ proc fail {text} {
     puts "FAIL $text"
 }
 
+# Setup is judged at SS and hold at FF, each corner in a session of its own. With both corners loaded
+# the timer takes the FF pin capacitances from the SS libraries, and every FF delay comes out fast.
+set checks {SS {max setup} FF {min hold}}
+if {![dict exists $checks $corner]} {
+    fail "FLAT_CORNER is '$corner', not one of [dict keys $checks]"
+    puts "FLAT TIMING FAIL $view $mode $corner: [llength $failures] failures"
+    exit 1
+}
+lassign [dict get $checks $corner] path_delay check
+set run ${view}_${mode}_$corner
+
 # libraries
-define_corners {*}$corners
-foreach corner $corners {
-    foreach vt {L SL} {
-        foreach library [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
-                OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
-                SEQ_${vt}VT_${corner}_nldm_220123.lib] {
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_$library
-        }
+define_corners $corner
+foreach vt {L SL} {
+    foreach library [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+            OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+            SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+        read_liberty $lib_dir/asap7sc7p5t_$library
     }
-    if {$view eq "flat"} {
-        read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib
-        read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
-    } else {
-        read_liberty -corner $corner $::env(FLAT_BLOCK_LIB_$corner)
-    }
+}
+if {$view eq "flat"} {
+    read_liberty $lib_dir/fakeram7_256x256.lib
+    read_liberty $lib_dir/fakeram7_256x32.lib
+} else {
+    read_liberty $::env(FLAT_BLOCK_LIB_$corner)
 }
 
 # netlists
@@ -66,8 +75,7 @@ if {[llength $unlinked]} {
 }
 
 # parasitics, the top's and each copy's under its instance
-# The kit has one set of extraction rules, so each file serves both corners. A read for one corner would
-# replace the parasitics of the file read before it for that corner.
+# The kit has one set of extraction rules, so each file serves both corners.
 read_spef $::env(FLAT_TOP_SPEF)
 if {$view eq "flat"} {
     foreach name $block_instances {
@@ -101,7 +109,7 @@ if {$view eq "flat"} {
 
 # Every net must have parasitics; a copy without its file shows here.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set handle [open $out_dir/parasitics_${view}_$mode.txt w]
+set handle [open $out_dir/parasitics_$run.txt w]
 puts $handle $annotation
 close $handle
 set missing [dict create top 0]
@@ -185,31 +193,29 @@ foreach stripe {0 1} {
     }
 }
 
-set table [open $out_dir/${view}_$mode.tsv w]
+set table [open $out_dir/$run.tsv w]
 foreach boundary $boundaries {
     lassign $boundary label selection
-    set setup [worst max SS {*}$selection]
-    set hold [worst min FF {*}$selection]
-    if {$setup eq "" || $hold eq ""} {
+    set slack [worst $path_delay $corner {*}$selection]
+    if {$slack eq ""} {
         fail "$label: no timed path"
         continue
     }
-    puts $table [join [list $label [format %.1f $setup] [format %.1f $hold]] \t]
+    puts $table [join [list $label [format %.1f $slack]] \t]
 }
 close $table
 
 # whole design
-set setup [worst max SS]
-set hold [worst min FF]
-puts [format "%s %s: worst setup %.1f ps at SS, worst hold %.1f ps at FF" $view $mode $setup $hold]
-if {$setup < 0} {
-    fail "setup slack $setup ps at SS"
+set slack [worst $path_delay $corner]
+if {$slack eq ""} {
+    fail "no timed path at $corner"
+} else {
+    puts [format "%s %s: worst %s %.1f ps at %s" $view $mode $check $slack $corner]
+    if {$slack < 0} {
+        fail "$check slack $slack ps at $corner"
+    }
 }
-if {$hold < 0} {
-    fail "hold slack $hold ps at FF"
-}
-report_checks -path_delay max -corner SS -group_path_count 5 -digits 1 > $out_dir/${view}_${mode}_setup.rpt
-report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 > $out_dir/${view}_${mode}_hold.rpt
+report_checks -path_delay $path_delay -corner $corner -group_path_count 5 -digits 1 > $out_dir/${view}_${mode}_$check.rpt
 
 # clock balance: each slice against its copy's registers, which the block's constraints stand for by
 # the register nearest their mean arrival. It is read in the functional mode alone, because with scan_en
@@ -221,57 +227,84 @@ if {$view eq "flat" && $mode eq "func"} {
     if {![regexp {clock \[get_clocks \{clk\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $block_sdc -> reference]} {
         fail "the block's constraints name no reference register of clk"
     } else {
+        set rows {}
+        foreach stripe {0 1} {
+            set registers [rise_arrival [get_pins u_stripe$stripe/$reference] $corner]
+            lappend rows [format "%-4s %-10s %9.1f %9s  (%s)" $corner u_stripe$stripe $registers "" $reference]
+            foreach slice [list u_input$stripe u_output$stripe] {
+                set arrivals [lmap cell [slice_registers $slice] {rise_arrival [get_pins [get_full_name $cell]/CLK] $corner}]
+                set slice_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+                lappend rows [format "%-4s %-10s %9.1f %+9.1f" $corner $slice $slice_mean [expr {$slice_mean - $registers}]]
+            }
+        }
+        set handle [open $out_dir/${run}_clock.txt w]
+        puts $handle [join $rows \n]
+        close $handle
+        puts [join $rows \n]
+    }
+}
+
+# both corners against the Liberty runs, written by the FF session, which runs after the SS one
+if {$view eq "flat" && $corner eq "FF"} {
+    set slacks {}
+    foreach table_view {liberty flat} {
+        foreach table_corner {SS FF} {
+            set table_file $out_dir/${table_view}_${mode}_$table_corner.tsv
+            if {![file exists $table_file]} {
+                fail "no $table_view run of $mode at $table_corner to compare with ($table_file)"
+                continue
+            }
+            set handle [open $table_file]
+            foreach line [split [string trim [read $handle]] \n] {
+                lassign [split $line \t] label table_slack
+                dict set slacks $table_view $table_corner $label $table_slack
+            }
+            close $handle
+        }
+    }
+    set report [open $out_dir/boundaries_$mode.txt w]
+    puts $report [format "%-24s %10s %10s %7s %10s %10s %7s" "$mode boundary" "setup SS" "Liberty" "diff" "hold FF" "Liberty" "diff"]
+    foreach boundary $boundaries {
+        set label [lindex $boundary 0]
+        set columns {}
+        foreach table_corner {SS FF} {
+            if {![dict exists $slacks flat $table_corner $label]} {
+                break
+            }
+            if {![dict exists $slacks liberty $table_corner $label]} {
+                fail "$label: not in the Liberty run at $table_corner"
+                break
+            }
+            set flat_slack [dict get $slacks flat $table_corner $label]
+            set liberty_slack [dict get $slacks liberty $table_corner $label]
+            lappend columns $flat_slack $liberty_slack [expr {$flat_slack - $liberty_slack}]
+        }
+        if {[llength $columns] == 6} {
+            puts $report [format "%-24s %10.1f %10.1f %+7.1f %10.1f %10.1f %+7.1f" $label {*}$columns]
+        }
+    }
+    close $report
+    puts [exec cat $out_dir/boundaries_$mode.txt]
+
+    if {[info exists rows]} {
         set report [open $out_dir/clock_$mode.txt w]
         puts $report [format "%-4s %-10s %9s %9s" corner sink arrival offset]
-        foreach corner $corners {
-            foreach stripe {0 1} {
-                set registers [rise_arrival [get_pins u_stripe$stripe/$reference] $corner]
-                puts $report [format "%-4s %-10s %9.1f %9s  (%s)" $corner u_stripe$stripe $registers "" $reference]
-                foreach slice [list u_input$stripe u_output$stripe] {
-                    set arrivals [lmap cell [slice_registers $slice] {rise_arrival [get_pins [get_full_name $cell]/CLK] $corner}]
-                    set slice_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-                    puts $report [format "%-4s %-10s %9.1f %+9.1f" $corner $slice $slice_mean [expr {$slice_mean - $registers}]]
-                }
+        foreach table_corner {SS FF} {
+            set rows_file $out_dir/flat_${mode}_${table_corner}_clock.txt
+            if {![file exists $rows_file]} {
+                fail "no clock balance of $mode at $table_corner ($rows_file)"
+                continue
             }
+            puts -nonewline $report [read [set handle [open $rows_file]]]
+            close $handle
         }
         close $report
         puts [exec cat $out_dir/clock_$mode.txt]
     }
 }
 
-# boundaries against the Liberty run of the same mode
-if {$view eq "flat"} {
-    set liberty_file $out_dir/liberty_$mode.tsv
-    if {![file exists $liberty_file]} {
-        fail "no Liberty run of $mode to compare with ($liberty_file)"
-    } else {
-        set liberty {}
-        foreach line [split [string trim [read [set handle [open $liberty_file]]]] \n] {
-            lassign [split $line \t] label setup hold
-            dict set liberty $label [list $setup $hold]
-        }
-        close $handle
-        set report [open $out_dir/boundaries_$mode.txt w]
-        set header [format "%-24s %10s %10s %7s %10s %10s %7s" "$mode boundary" "setup SS" "Liberty" "diff" "hold FF" "Liberty" "diff"]
-        puts $report $header
-        foreach line [split [string trim [read [set handle [open $out_dir/flat_$mode.tsv]]]] \n] {
-            lassign [split $line \t] label setup hold
-            if {![dict exists $liberty $label]} {
-                fail "$label: not in the Liberty run"
-                continue
-            }
-            lassign [dict get $liberty $label] liberty_setup liberty_hold
-            puts $report [format "%-24s %10.1f %10.1f %+7.1f %10.1f %10.1f %+7.1f" $label $setup $liberty_setup \
-                [expr {$setup - $liberty_setup}] $hold $liberty_hold [expr {$hold - $liberty_hold}]]
-        }
-        close $handle
-        close $report
-        puts [exec cat $out_dir/boundaries_$mode.txt]
-    }
-}
-
 if {[llength $failures]} {
-    puts "FLAT TIMING FAIL $view $mode: [llength $failures] failures"
+    puts "FLAT TIMING FAIL $view $mode $corner: [llength $failures] failures"
     exit 1
 }
-puts "FLAT TIMING PASS $view $mode"
+puts "FLAT TIMING PASS $view $mode $corner"
