@@ -64,7 +64,7 @@
       "+test=config +status=0",
       "+test=transfer +status=0",
       "+test=malformed +in_idle=5 +seed=3 +status=f",
-      "+test=resets +reset_stall=40 +seed=4 +status=0",
+      "+test=resets +reset_stall=40 +seed=4 +status=0 +defaults",
       "+test=random +in_idle=10 +out_idle=10 +seed=5 +status=0",
       "+test=random +out_idle=75 +seed=6 +status=0"
     ]

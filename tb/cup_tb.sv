@@ -25,6 +25,7 @@ module cup_tb;
   localparam int LONG_PAUSE = 1000;
   localparam int QUIET_CYCLES = 400;
   localparam int WATCHDOG_CYCLES = 40000;
+  localparam string DEFAULTS_CASE = "defaults";
 
   typedef enum int {RECORD_BEAT, RECORD_CONFIG, RECORD_PAUSE, RECORD_CORE_RESET, RECORD_RING_RESET} record_kind_t;
 
@@ -91,6 +92,7 @@ module cup_tb;
   bit slot_stalls = 1'b0;
   int min_pixels_per_kcycle = 0;
   bit check_status = 1'b0;
+  bit defaults_test = 1'b0;
   logic [3:0] expected_status = '0;
 
   // case
@@ -233,7 +235,7 @@ module cup_tb;
 
     file = $fopen(path, "r");
     if (file == 0) fail($sformatf("cannot open %s", path));
-    segment_start.push_back(0);
+    segment_start.push_back(expected_beat.size());
     while (!ended && $fgets(line, file) != 0) begin
       number++;
       fields = split_record(line, kind, field);
@@ -367,8 +369,8 @@ module cup_tb;
                      expected_frame[boundary], expected_row[boundary], expected_pair[boundary]));
   endtask
 
-  task automatic drive_stimulus();
-    for (int index = 0; index < stimulus_kind.size(); index++) begin
+  task automatic drive_stimulus(input int first = 0);
+    for (int index = first; index < stimulus_kind.size(); index++) begin
       case (stimulus_kind[index])
         RECORD_BEAT: begin
           logic [41:0] beat;
@@ -617,6 +619,49 @@ module cup_tb;
     end
   end
 
+  // frame on the defaults
+  // a core reset with no commit after it leaves the default configuration, whose frame of 4,320 rows is far
+  // too long to finish, so the case stops a few rows in. every output line that the model closes must leave,
+  // and the end of the last one may stay in the pipeline.
+  task automatic run_on_defaults();
+    int reset_index;
+    int first;
+    int closed;
+    logic [3:0] status;
+
+    // a reset that keeps the settings shows only after a case that committed some
+    if (last_commit_cycle < 0) fail($sformatf("%s runs after a case that commits no configuration", DEFAULTS_CASE));
+
+    reset_index = stimulus_kind.size();
+    stimulus_kind.push_back(RECORD_CORE_RESET);
+    stimulus_value.push_back('0);
+    read_stimulus({"tests/cases/", DEFAULTS_CASE, ".in"});
+    for (int index = reset_index + 1; index < stimulus_kind.size(); index++)
+      if (stimulus_kind[index] != RECORD_BEAT && stimulus_kind[index] != RECORD_PAUSE)
+        fail($sformatf("%s must run on the defaults, but holds a configuration or a reset", DEFAULTS_CASE));
+
+    first = expected_beat.size();
+    read_expected({"tests/cases/", DEFAULTS_CASE, ".out"});
+    if (segment_start.size() != segment + 2 || segment_end.size() != segment + 2)
+      fail($sformatf("%s.out must hold exactly one segment", DEFAULTS_CASE));
+    closed = first;
+    for (int index = first; index < expected_beat.size(); index++)
+      if (expected_beat[index][60]) closed = index + 1;
+    if (closed == first) fail($sformatf("the model closes no output line of %s", DEFAULTS_CASE));
+
+    ring_position = stimulus_kind.size();
+    drive_stimulus(reset_index);
+    while (!(sink_segment == segment && output_index >= closed)) @(negedge clk);
+    repeat (QUIET_CYCLES) @(negedge clk);
+
+    // the reset cleared the status, and the frame raised nothing
+    repeat (8) @(negedge ring_clk);
+    ring_shift_in(chain_expected, status);
+    if (status !== 4'h0) fail($sformatf("status %h on the defaults after a core reset, expected 0", status));
+    $display("%s: %0d of %0d output beats before the cut, %0d required", DEFAULTS_CASE, output_index - first,
+             expected_beat.size() - first, closed - first);
+  endtask
+
   // main sequence
   initial begin : main
     string status_text;
@@ -632,6 +677,7 @@ module cup_tb;
     void'($value$plusargs("slot_from=%d", slot_from));
     void'($value$plusargs("min_pixels_per_kcycle=%d", min_pixels_per_kcycle));
     slot_stalls = $test$plusargs("slot_stalls");
+    defaults_test = $test$plusargs("defaults");
     if ($value$plusargs("status=%s", status_text)) begin
       check_status = 1'b1;
       expected_status = status_text.atohex();
@@ -686,6 +732,8 @@ module cup_tb;
     // frames that follow directly must leave at two pixels a cycle
     if (pixels_per_kcycle < min_pixels_per_kcycle)
       fail($sformatf("%0d pixels per 1,000 cycles, expected at least %0d", pixels_per_kcycle, min_pixels_per_kcycle));
+
+    if (defaults_test) run_on_defaults();
     $display("%0d output beats checked, %0d core resets, status %h", output_beats, core_resets, status);
     $display("BENCH PASS");
     $finish;
