@@ -16,6 +16,7 @@ module cup_pair_tb;
   localparam int LONG_PAUSE = 1000;
   localparam int QUIET_CYCLES = 400;
   localparam int WATCHDOG_CYCLES = 40000;
+  localparam string DEFAULTS_CASE = "defaults";
 
   typedef enum int {RECORD_BEAT, RECORD_CONFIG, RECORD_PAUSE} record_kind_t;
 
@@ -172,7 +173,7 @@ module cup_pair_tb;
 
   // core and ring resets are left to the block's own bench, because a reset of one copy would end a
   // transfer that the other copy shares
-  task automatic read_stimulus(input int stripe, input string path);
+  task automatic read_stimulus(input int stripe, input string path, input bit configured = 1'b1);
     int file;
     string line;
     string kind;
@@ -204,8 +205,12 @@ module cup_pair_tb;
     end
     $fclose(file);
     if (!ended) fail($sformatf("%s has no E record", path));
-    if (stimulus_kind[stripe].size() == 0 || stimulus_kind[stripe][0] != RECORD_CONFIG)
+    if (stimulus_kind[stripe].size() == 0)
+      fail($sformatf("%s has no records", path));
+    if (configured && stimulus_kind[stripe][0] != RECORD_CONFIG)
       fail($sformatf("%s does not start with a configuration", path));
+    if (!configured && stimulus_kind[stripe].size() != config_after(stripe, -1))
+      fail($sformatf("%s must run on the defaults, but holds a configuration", path));
   endtask
 
   task automatic read_expected(input int stripe, input string path);
@@ -488,6 +493,73 @@ module cup_pair_tb;
     ring_finished = 1'b1;
   endtask
 
+  // the slices close the video ports at the block's own edges, the third after rst_n falls, and
+  // reopen them at the fifth after it rises
+  task automatic core_reset_pulse();
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= CORE_RESET_CYCLES; edge_count++) begin
+      @(negedge clk);
+      if (edge_count >= 3 && (vin_ready !== '0 || vout_valid !== '0))
+        fail($sformatf("a video port is open at edge %0d of a core reset", edge_count));
+    end
+    rst_n = 1'b1;
+    for (int edge_count = 1; edge_count <= 5; edge_count++) begin
+      @(negedge clk);
+      if (edge_count < 5 && (vin_ready !== '0 || vout_valid !== '0))
+        fail($sformatf("a video port is open at edge %0d after a core reset", edge_count));
+      if (edge_count == 5 && vin_ready !== '1)
+        fail("the video inputs did not reopen at the fifth edge after a core reset");
+    end
+    last_progress = cycle;
+  endtask
+
+  // frame on the defaults
+  // a core reset leaves both copies on the default configuration, whose frame of 4,320 rows is far too
+  // long to finish, so the case stops a few rows in. every output line that the model closes must leave
+  // in full, and the end of its last line may stay in the pipeline until the reset that cuts the frame.
+  task automatic run_on_defaults();
+    int first [STRIPES];
+    int closed [STRIPES];
+    logic [3:0] status [STRIPES];
+
+    for (int stripe = 0; stripe < STRIPES; stripe++) begin
+      stimulus_kind[stripe].delete();
+      stimulus_value[stripe].delete();
+      read_stimulus(stripe, {"tests/cases/", DEFAULTS_CASE, ".in"}, 1'b0);
+      first[stripe] = expected_beat[stripe].size();
+      read_expected(stripe, {"tests/cases/", DEFAULTS_CASE, ".out"});
+      closed[stripe] = first[stripe];
+      for (int index = first[stripe]; index < expected_beat[stripe].size(); index++)
+        if (expected_beat[stripe][index][60]) closed[stripe] = index + 1;
+      if (closed[stripe] == first[stripe]) fail($sformatf("the model closes no output line of %s", DEFAULTS_CASE));
+      next_config[stripe] = stimulus_kind[stripe].size();
+      stimulus_position[stripe] = 0;
+      source_finished[stripe] = 1'b0;
+    end
+
+    fork
+      drive_stimulus(0);
+      drive_stimulus(1);
+    join
+    while (!(output_index[0] >= closed[0] && output_index[1] >= closed[1])) @(negedge clk);
+    repeat (QUIET_CYCLES) @(negedge clk);
+
+    // the reset cleared both status fields, and the frame raised nothing
+    repeat (8) @(negedge ring_clk);
+    ring_shift_in(chain_expected, status);
+    for (int stripe = 0; stripe < STRIPES; stripe++)
+      if (status[stripe] !== 4'h0)
+        fail($sformatf("status of u_stripe%0d %h on the defaults after a core reset, expected 0", stripe,
+                       status[stripe]));
+
+    for (int stripe = 0; stripe < STRIPES; stripe++)
+      $display("stripe %0d (%s): %0d of %0d output beats before the cut, %0d required", stripe, DEFAULTS_CASE,
+               output_index[stripe] - first[stripe], expected_beat[stripe].size() - first[stripe],
+               closed[stripe] - first[stripe]);
+    core_reset_pulse();
+  endtask
+
   // first shift after each ring reset, at exactly the earliest edge
   int ring_edges_since_rise = 0;
   bit ring_shift_seen = 1'b0;
@@ -627,27 +699,6 @@ module cup_pair_tb;
                chain_expected[1][CHAIN_BITS-1:4]);
     end
 
-    // the slices close the video ports at the block's own edges, the third after rst_n falls, and
-    // reopen them at the fifth after it rises
-    if (core_reset_test) begin
-      @(negedge clk);
-      rst_n = 1'b0;
-      for (int edge_count = 1; edge_count <= CORE_RESET_CYCLES; edge_count++) begin
-        @(negedge clk);
-        if (edge_count >= 3 && (vin_ready !== '0 || vout_valid !== '0))
-          fail($sformatf("a video port is open at edge %0d of a core reset", edge_count));
-      end
-      rst_n = 1'b1;
-      for (int edge_count = 1; edge_count <= 5; edge_count++) begin
-        @(negedge clk);
-        if (edge_count < 5 && (vin_ready !== '0 || vout_valid !== '0))
-          fail($sformatf("a video port is open at edge %0d after a core reset", edge_count));
-        if (edge_count == 5 && vin_ready !== '1)
-          fail("the video inputs did not reopen at the fifth edge after a core reset");
-      end
-      last_progress = cycle;
-    end
-
     if (first_shifts != (ring_reset_test ? 2 : 1)) fail($sformatf("%0d first shifts seen", first_shifts));
     for (int stripe = 0; stripe < STRIPES; stripe++) begin
       longint pixels_per_kcycle;
@@ -662,6 +713,12 @@ module cup_pair_tb;
                        min_pixels_per_kcycle[stripe]));
       total_beats += output_index[stripe];
     end
+
+    if (core_reset_test) begin
+      core_reset_pulse();
+      run_on_defaults();
+    end
+
     $display("FIGURE cycles %0d", cycle - start_cycle);
     $display("%0d output beats checked, %0d commits", total_beats, commits);
     $display("BENCH PASS");
