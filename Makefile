@@ -256,7 +256,7 @@ clock-report: $(CHECK_DEF) $(CHECK_SPEF) scripts/report_clocks.tcl scripts/open_
 # Each check runs once on a faulty copy of its input and must fail there with the expected message.
 SELFTEST_DIR := $(CHECK_DIR)/selftest
 
-own-checks-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_DEF) scripts/bad_inputs.py
+own-checks-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_DEF) $(PLACE_DEF) scripts/bad_inputs.py scripts/bad_floorplans.py
 	rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
 	python3 scripts/bad_inputs.py broken-chain $(SCAN_CHAINS) $(SCAN_NETLIST) $(SELFTEST_DIR)/broken_chain.v
 	if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SELFTEST_DIR)/broken_chain.v \
@@ -285,6 +285,7 @@ own-checks-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_DEF) scripts/bad_inp
 	if $(MAKE) --no-print-directory read-port-report CHECK_SDC=$(SELFTEST_DIR)/func.sdc \
 	    CHECK_DIR=$(SELFTEST_DIR) > $(SELFTEST_DIR)/read_port_report.log 2>&1; then echo "read-port report passed a short period"; false; fi
 	grep -m1 '^FAIL lane [01] row [0-3]: setup slack -' $(SELFTEST_DIR)/read_ports_report.txt
+	python3 scripts/bad_floorplans.py $(PLACE_DEF) $(SELFTEST_DIR)/floorplans
 	@echo "own-checks-selftest: every check failed on its faulty input"
 
 # unit benches and the model's self-test, outside sign-off

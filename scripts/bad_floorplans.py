@@ -6,7 +6,7 @@ import re
 import subprocess
 import sys
 
-CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "check_floorplan.tcl")
+CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_floorplan.tcl")
 
 
 def flip_first_macro(text):
