@@ -1,7 +1,7 @@
 # integration trial cup_pair
 include $(TOOLS_DIR)/pair.mk
 
-.PHONY: pair-synth pair-place pair-final pair-early pair-flat pair-flat-selftest pair-lef-selftest pair-clean
+.PHONY: pair-synth pair-place pair-final pair-early pair-flat pair-flat-selftest pair-clean
 
 PAIR := cup_pair
 PAIR_BUILD := build/pair
@@ -44,14 +44,9 @@ $(PAIR_NETLIST): $(PAIR_SYNTH_DIR)/inputs.sha256
 
 pair-synth: $(PAIR_NETLIST)
 
-# the block's abstract with M9 opened between its supply pins and its edges
-PAIR_BLOCK_LEF := $(PAIR_BUILD)/views/hyannis_cup.lef
-
-$(PAIR_BUILD)/views/inputs.sha256: integration/scripts/block_lef.py FORCE
-	$(call pair_stamp,$(shell $(PYTHON_EXE) -c 'import klayout; print("klayout", klayout.__version__)'),$(PAIR_VIEWS)/hyannis_cup.lef $(PAIR_BLOCK_GDS))
-
-$(PAIR_BLOCK_LEF): $(PAIR_BUILD)/views/inputs.sha256
-	$(PYTHON_EXE) integration/scripts/block_lef.py $(PAIR_VIEWS)/hyannis_cup.lef $(PAIR_BLOCK_GDS) $@
+# The block's abstract is read as committed. Its M9 supply pins run to the block's edges, where the top's
+# straps on the same pitch meet them.
+PAIR_BLOCK_LEF := $(PAIR_VIEWS)/hyannis_cup.lef
 
 # layout stages, each a script of integration/flow/ that opens the last stage's database
 PAIR_FLOW := $(PAIR_BUILD)/flow
@@ -142,19 +137,6 @@ pair-flat-selftest: $(PAIR_FLOW)/13_final.v $(PAIR_FLOW)/13_final_SS.spef integr
 	    grep -m1 '^FAIL u_stripe1: [0-9]* drivers without parasitics' $(PAIR_FLAT_SELFTEST)/flat_func_$${corner}.log; \
 	done
 	@echo "pair-flat-selftest: the flat run failed on a copy without parasitics"
-
-# The abstract's copy must be refused when the view's M9 pins are not the block's drawn M9.
-PAIR_LEF_SELFTEST := $(PAIR_BUILD)/lef_selftest
-
-pair-lef-selftest: integration/scripts/block_lef.py
-	rm -rf $(PAIR_LEF_SELFTEST) && mkdir -p $(PAIR_LEF_SELFTEST)
-	awk '/LAYER M9 ;/ { m9 = 1 } m9 && /RECT/ && !moved { $$5 = $$5 + 0.5; moved = 1 } { print }' \
-	    $(PAIR_VIEWS)/hyannis_cup.lef > $(PAIR_LEF_SELFTEST)/long_pin.lef
-	if $(PYTHON_EXE) integration/scripts/block_lef.py $(PAIR_LEF_SELFTEST)/long_pin.lef $(PAIR_BLOCK_GDS) \
-	    $(PAIR_LEF_SELFTEST)/hyannis_cup.lef > $(PAIR_LEF_SELFTEST)/block_lef.log 2>&1; then \
-	    echo "the abstract's copy passed an M9 pin that the layout does not draw"; false; fi
-	grep -m1 'is not the M9 supply pins of' $(PAIR_LEF_SELFTEST)/block_lef.log
-	@echo "pair-lef-selftest: the abstract's copy was refused for a pin that the layout does not draw"
 
 pair-clean:
 	rm -rf $(PAIR_BUILD) build/signoff/$(PAIR).early

@@ -83,11 +83,9 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
-# The abstract is the block's view with M9 opened between its supply pins and its edges, where its
-# layout holds no M9, so that the top's straps can reach the pins.
 [[macro]]
 name = "hyannis_cup"
-lef = "build/pair/views/hyannis_cup.lef"
+lef = "views/hyannis_cup.lef"
 gds = "build/hyannis_cup/flow/views/hyannis_cup.gds"
 lib = { SS = "views/hyannis_cup_slow.lib", TT = "views/hyannis_cup_typical.lib", FF = "views/hyannis_cup_fast.lib" }
 

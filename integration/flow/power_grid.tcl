@@ -9,9 +9,10 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M9 supply pins of a copy, as {net left right bottom top} by x
+# M9 supply pins of a copy, as {net left right bottom top} by x. The abstract gives each strap as its full
+# length and two short end pieces, which are merged into one pin.
 proc supply_pins {inst} {
-    set pins {}
+    set spans [dict create]
     set transform [odb::dbTransform]
     $transform setOrient [$inst getOrient]
     $transform setOffset [$inst getOrigin]
@@ -26,11 +27,19 @@ proc supply_pins {inst} {
                 }
                 set rect [$box getBox]
                 $transform apply $rect
-                lappend pins [list [$mterm getName] [microns [$rect xMin]] [microns [$rect xMax]] \
-                    [microns [$rect yMin]] [microns [$rect yMax]]]
+                set key [list [$mterm getName] [microns [$rect xMin]] [microns [$rect xMax]]]
+                set bottom [microns [$rect yMin]]
+                set top [microns [$rect yMax]]
+                if {[dict exists $spans $key]} {
+                    lassign [dict get $spans $key] low high
+                    set bottom [expr {min($bottom, $low)}]
+                    set top [expr {max($top, $high)}]
+                }
+                dict set spans $key [list $bottom $top]
             }
         }
     }
+    set pins [lmap {key span} $spans {concat $key $span}]
     lsort -real -index 1 $pins
 }
 
