@@ -249,16 +249,17 @@ own checks.
      - serious
      - The tree is built to the registers alone in SLVT, and each SRAM
        clock hangs on its own branch above its interface registers, sized
-       after global routing. Insertion delay 274.2 ps. The skew over every
-       sink (80.1 ps) and the SRAM lead at FF (24.7 ps) still miss by 0.1
-       and 0.3 ps and are listed in signoff/pending.
-     - own clock check, run sram_branches
+       after global routing. Gate clones of one to three sinks in front of
+       the SRAMs join a full clone of their gate after the tree. Insertion
+       delay 275.0 ps, skew over every sink 79.9 ps, SRAM lead at FF at
+       least 26.1 ps.
+     - own clock check, run joined_leaves
    * - CL-2
      - No full sign-off run had seen the committed sources with the outline
        goal.
      - serious
      - A full run with ``--record`` on the committed sources.
-     - sign-off run of sram_branches (runs/README.rst)
+     - sign-off run of joined_leaves (runs/README.rst)
    * - CL-3
      - The exception on merged registers listed the tensor and the
        classifier whole.
@@ -323,7 +324,8 @@ timing.
      - serious
      - The trial is fed in the block's bump pattern and held to 3% per
        rail.
-     - the trial's drop check
+     - the trial's drop check, which its locked SRAM power entries stop
+       before it measures (signoff/pending); not yet covered
    * - IT-4
      - A top grid on M8 and M9 cannot join the copies, whose own straps
        fill those layers.
