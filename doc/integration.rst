@@ -52,7 +52,8 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are pins on M9, 23 straps of each net 1.8 um wide,
-running north-south across the whole block on a pitch of 10.8 um. A top's
+running north-south from the south edge to the north edge on a pitch of
+10.8 um. A top's
 M9 straps must lie exactly on these pins, so a copy is placed on the top's
 M9 pitch, and the top's M8 must stay off the block.
 
@@ -67,10 +68,10 @@ VDD    7.76, 50.96, 94.16, 137.36, 180.56, 223.76    29.36, 72.56, 115.76
 VSS    4.16, 47.36, 90.56, 133.76, 176.96, 220.16    36.56, 79.76, 122.96
 =====  ============================================  ==========================
 
-With these points the static drop at the workload's power is 1.72% on VDD
-and 1.56% on VSS, against the specification's 3% per rail. In a hierarchy
+With these points the static drop at the workload's power is 1.74% on VDD
+and 1.57% on VSS, against the specification's 3% per rail. In a hierarchy
 the drops of the levels add, so the chip's grid must leave the block that
-share of the supply. The power at the workload at TT is 66.4 mW, of which
+share of the supply. The power at the workload at TT is 66.2 mW, of which
 39.8 mW are the SRAM macros. Every power figure that rests on the macros is
 an estimate: they have only a typical view, and the analysis adds 3.0 mW
 for each 256x256 and 0.6 mW for each 256x32.
@@ -80,8 +81,8 @@ Clocks and timing
 
 The block is timed with its clock latency propagated from the ``clk`` pin.
 From the extracted layout, without derates, the registers see the clock
-249.6 to 274.2 ps after the pin at SS and 157.5 to 178.1 ps at FF, with a
-mean of 260.0 ps at SS. The SRAM clock pins come 194.1 to 211.2 ps after the
+247.6 to 275.0 ps after the pin at SS and 155.0 to 178.0 ps at FF, with a
+mean of 265.0 ps at SS. The SRAM clock pins come 195.0 to 217.7 ps after the
 pin at SS. The Liberty views carry the insertion delay that a top balances
 to as the ``clk`` pin's ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs. The neighbouring stages of the chip should be clocked at the block's
@@ -171,18 +172,23 @@ runs/pair_trial.rst and the trial's own description integration/layout.rst.
 
 What the trial showed:
 
-* The LEF can be placed and routed to as it stands, but it obstructs all of
-  M9 and its M9 pins end 2.15 um inside the block's edges, so a top strap
-  that crosses the edge to reach a pin is a short against the obstruction.
-  The trial reads a copy of the abstract with M9 opened in those gaps, made
-  by a script that first checks in the GDS that the block draws no M9 there.
+* The first trial found the LEF's M9 pins ending 2.15 um inside the block's
+  edges, under an obstruction of all of M9, so a top strap that crossed the
+  edge to reach a pin was a short. The block's M9 straps now run to its
+  edges, the pins with them, and the trial reads the committed LEF as it
+  stands.
 * The Liberty views time the boundary paths as the flat netlists do: the
-  slack of every path between a slice and a copy agrees within 9 ps at SS
-  and FF (flat timing with each copy's final netlist and parasitics).
-* The insertion delay in the views is a range, and balancing the slices to
-  its middle leaves the output slices clocked up to 18 ps before the block's
-  registers at SS. A chip should balance its neighbouring stages to the
-  block's mean register arrival given above.
+  slack of every path between a slice and a copy agrees within 1.5 ps of
+  setup at SS and 1.2 ps of hold at FF (flat timing with each copy's final
+  netlist and parasitics, one corner a session). An earlier reading of up to
+  8.3 ps came from the flat timing itself, which had loaded both corners in
+  one session, so the fast corner took the slow libraries' pin
+  capacitances.
+* The insertion delay in the views is a range. With the slices balanced to
+  its middle, they are clocked 2.3 to 5.7 ps before the block's mean
+  register arrival at SS and 10.6 to 16.8 ps before it at FF. A chip should
+  balance its neighbouring stages to the block's mean register arrival given
+  above.
 * The trial's power and drop checks did not run: its locked limits name the
   SRAM masters, which are no macros at that level (signoff/pending).
 
