@@ -5,7 +5,7 @@ Hyannis-CUP is delivered as one flat hard block, ``hyannis_cup``, for the
 chip's picture-quality processor, which places two copies, one for each
 vertical stripe. This page gives what the top level needs to place, clock,
 power and time the block. Ports and the programmable fields are in the
-interface specification. Figures are those of the run sram_branches
+interface specification. Figures are those of the run joined_leaves
 (runs/README.rst) unless a row names another.
 
 Outline and pins

@@ -1,42 +1,48 @@
-Integration trial on the views of sram_branches
-===============================================
+Integration trial on the views
+==============================
 
 The trial level ``cup_pair`` was laid out with two copies of the block, each
-read from the committed LEF and Liberty views of run sram_branches and from
+read from the committed LEF and Liberty views of run joined_leaves and from
 its GDS, netlist and parasitics as ``make views`` builds them. Its floorplan,
 grid and clock tree are described in integration/layout.rst. The top holds
-2,052 cells besides fill and taps (444 flops, 250 port buffers, 226 hold
-buffers and 76 clock buffers), 1,361 of them from synthesis.
+2,043 cells besides fill and taps (444 flops, 250 port buffers, 237 hold
+buffers and 57 clock buffers), 1,359 of them from synthesis.
 
 Stages
 ------
 
 Slacks are the flow's own, setup at SS and hold at FF, on extracted wires at
-the final stage. The last global route left one track of overflow, and
-detailed routing ended without violations.
+the final stage. The first global route left 19 tracks over on 17 gcell
+edges, and detailed routing ended without violations.
 
 ===============  ==========  =========
 stage            setup (ps)  hold (ps)
 ===============  ==========  =========
-placed           +80.8       (ideal)
-clock tree       +43.8       +6.5
-global route     +24.6       +7.1
-final            +31.7       +6.3
+placed           +65.3       (ideal)
+clock tree       +38.8       +8.2
+global route     +34.6       +7.0
+final            +42.3       +6.7
 ===============  ==========  =========
 
 Faults found on the way
 -----------------------
 
-* The block's LEF obstructs all of M9, and its M9 pins end 2.15 um inside
-  its edges. The top's straps that cross that gap to reach the pins gave 88
-  shorts in the router's check. The trial reads a copy of the abstract with
-  M9 opened in the gaps, 1.0 um wider than each pin for the spacing of wide
-  M9 (integration/scripts/block_lef.py). The script first checks in the
-  block's GDS that its M9 is exactly the pins and that the gaps hold no M9,
-  and ``make pair-lef-selftest`` shows it refusing a LEF whose pin the GDS
-  does not draw. The view itself was left as it is: extending the block's
-  M9 straps to its edges would let a top read it directly, and is listed
-  for the next layout of the block.
+* The first trial, on the views of sram_branches, found the block's M9 pins
+  ending 2.15 um inside its edges under an obstruction of all of M9. The
+  top's straps that crossed that gap to reach the pins gave 88 shorts in the
+  router's check, and that trial read a copy of the abstract with M9 opened
+  in the gaps. The block's M9 straps now run to its edges
+  (flow/power_grid.tcl), the LEF's pins with them, and the trial reads the
+  committed LEF. Its grid stage merges the two end pieces that the abstract
+  gives each pin and carries 88 straps across the copies, and the router's
+  check and sign-off's routing and LVS checks find no short.
+* The first flat timing of the trial showed the Liberty views up to 8.3 ps
+  optimistic on hold from a copy's outputs. The fault was in the flat
+  script, which loaded both corners in one session, so that the fast corner
+  took the slow libraries' pin capacitances and the copies' clock tree came
+  about 8 ps early. On the block alone the minimum path from ``clk`` to
+  ``vout_pixel[38]`` at FF read 203.5 ps with the fast corner alone and
+  196.7 ps with both loaded. The script now loads one corner a session.
 * With a hold margin of zero or more the router padded every narrowly met
   hold path, which put about 1,500 buffers into this top. Hold is repaired
   to 6 ps at the ends that miss it alone.
@@ -48,48 +54,58 @@ Faults found on the way
 Clock balance
 -------------
 
-The copies' clock pins see the clock 154.6 and 153.1 ps after the top's pin
-at SS (1.5 ps apart, against at most 20 ps) and 101.8 and 99.6 ps at FF. The
-slices are balanced to each copy's pin plus the middle of the views'
-insertion range. The flat run measures against the block's own reference
-register instead, and there the output slices come up to 18.3 ps early at SS
-and 9.8 ps at FF, because the middle of the range lies below the block's
-mean arrival. From the flat run (``make pair-flat``)::
+The copies' clock pins see the clock 161.5 and 161.6 ps after the top's pin
+at SS (0.1 ps apart) and 101.3 and 102.6 ps at FF. The slices are balanced to
+each copy's pin plus the middle of the views' insertion range. The flat run
+measures against the block's own reference register instead, and there the
+slices come 2.3 to 5.7 ps early at SS and 10.6 to 16.8 ps at FF, because the
+middle of the range lies below the block's mean arrival. From the flat run
+(``make pair-flat``)::
 
     corner sink         arrival    offset
-    SS   u_stripe0      375.2            (u_linebuf.u_bank[1].held_luma[101]$_DFFE_PP_/CLK)
-    SS   u_input0       372.7      -2.6
-    SS   u_output0      358.3     -16.9
-    SS   u_stripe1      374.1            (u_linebuf.u_bank[1].held_luma[101]$_DFFE_PP_/CLK)
-    SS   u_input1       370.0      -4.1
-    SS   u_output1      355.8     -18.3
+    SS   u_stripe0      390.3            (u_linebuf.chroma[0]$_DFF_P_/CLK)
+    SS   u_input0       386.1      -4.2
+    SS   u_output0      388.0      -2.3
+    SS   u_stripe1      389.8            (u_linebuf.chroma[0]$_DFF_P_/CLK)
+    SS   u_input1       384.1      -5.7
+    SS   u_output1      385.6      -4.2
+    FF   u_stripe0      255.3            (u_linebuf.chroma[0]$_DFF_P_/CLK)
+    FF   u_input0       244.7     -10.6
+    FF   u_output0      242.5     -12.8
+    FF   u_stripe1      256.4            (u_linebuf.chroma[0]$_DFF_P_/CLK)
+    FF   u_input1       243.8     -12.6
+    FF   u_output1      239.6     -16.8
 
 Flat timing
 -----------
 
-``make pair-flat`` times the trial twice in each mode, once with the copies
-as their Liberty views and once flat, with each copy's final netlist and
-parasitics under its instance, setup at SS and hold at FF each in a session
-of its own. Both modes pass flat: +18.2 ps of setup and +8.0 ps of hold in
-``func``. Every boundary between a slice and a copy agrees within 9 ps::
+``make pair-flat`` times the trial twice in each mode and corner, once with
+the copies as their Liberty views and once flat, with each copy's final
+netlist and parasitics under its instance. Each session loads one corner
+only, setup is judged at SS and hold at FF. Both modes pass flat: +28.4 ps
+of setup and +8.4 ps of hold in ``func`` (+44.7 ps and +8.4 ps with the
+Liberty views). Every boundary between a slice and a copy agrees within
+1.5 ps of setup and 1.2 ps of hold::
 
     func boundary              setup SS    Liberty    diff    hold FF    Liberty    diff
-    u_input0 -> u_stripe0         479.5      471.4    +8.1       40.3       34.4    +5.9
-    u_stripe0 -> u_input0         345.6      344.1    +1.5       81.0       89.0    -8.0
-    u_output0 -> u_stripe0        453.4      453.8    -0.4       47.2       43.0    +4.2
-    u_stripe0 -> u_output0        405.9      404.5    +1.4       33.5       40.6    -7.1
-    u_input1 -> u_stripe1         478.1      470.2    +7.9       35.2       29.0    +6.2
-    u_stripe1 -> u_input1         346.4      344.9    +1.5       80.8       89.1    -8.3
-    u_output1 -> u_stripe1        451.7      452.3    -0.6       54.3       49.9    +4.4
-    u_stripe1 -> u_output1        423.1      421.5    +1.6       35.1       42.4    -7.3
+    u_input0 -> u_stripe0         483.7      484.5    -0.8       42.4       41.4    +1.0
+    u_stripe0 -> u_input0         366.8      365.4    +1.4       81.9       82.8    -0.9
+    u_output0 -> u_stripe0        447.3      448.1    -0.8       60.2       59.0    +1.2
+    u_stripe0 -> u_output0        402.7      401.2    +1.5       28.8       29.8    -1.0
+    u_input1 -> u_stripe1         487.1      487.7    -0.6       37.2       36.4    +0.8
+    u_stripe1 -> u_input1         333.9      332.6    +1.3       80.9       81.6    -0.7
+    u_output1 -> u_stripe1        438.4      439.1    -0.7       60.0       59.1    +0.9
+    u_stripe1 -> u_output1        399.2      397.8    +1.4       29.9       30.7    -0.8
 
-The Liberty views are optimistic by up to 8.3 ps on hold from a copy's
-outputs, so a top should keep that much hold margin on the block's outputs.
+The flat worst setup path lies inside a copy, which the Liberty run does not
+time, so the two worst figures differ while every boundary agrees.
 ``make pair-flat-selftest`` reads ``u_stripe1`` without its parasitics, and
-the script fails::
+the script fails at both corners, for example at FF::
 
-    FAIL u_stripe1: 51731 drivers without parasitics
-    FAIL hold slack -21.599874 ps at FF
+    FAIL top: 262 drivers without parasitics
+    FAIL u_stripe1: 51642 drivers without parasitics
+    FAIL hold slack -23.926624 ps at FF
+    FLAT TIMING FAIL flat func FF: 3 failures
 
 In the shift mode the timer passes no clock edge through the copies' clock
 gates with ``scan_en`` high, so the copies' gated registers are not timed
@@ -99,14 +115,14 @@ Sign-off
 --------
 
 The full run of ``cup_pair`` with ``--record`` followed the block's run
-with ``--release`` (SIGNOFF PASS, 30 checks) on the same GDS and RTL, on
-commit 3e4454b. It ended open on the two checks that its locked limits stop
+with ``--record`` (SIGNOFF PASS, 29 checks passed) on the same GDS and RTL,
+and was made on commit 2799271. It ended open on the two checks that its locked limits stop
 (excerpt of its report)::
 
-    setup/func/SS   0.03401 ns (at least 0), s0_vout_ready to u_output0.skid[3]$_DFFE_PP_/D
-    hold/func/FF    0.002175 ns (at least 0)
-    port_skew/func/SS/clk 0.012318 ns (at most 0.0444); 0 of 428 port registers over
-    mutants         28 of 30 caught (1 others proved equivalent); control 19 of 20 caught (2 set aside)
+    setup/func/SS   0.048654 ns (at least 0), s1_vin_valid to u_input1.head[23]$_DFFE_PP_/D
+    hold/func/FF    0.004607 ns (at least 0), ring_shift to u_stripe1/ring_shift
+    port_skew/func/SS/clk 0.0077263 ns (at most 0.0444); 0 of 428 port registers over
+    mutants         29 of 30 caught (1 others proved equivalent); control 19 of 20 caught (2 set aside)
     PASS  levels       1 of 1 items passed
     PASS  lvs          7 of 7 items passed
     PASS  drc          3 of 3 items passed   (209 of the die's 1044 windows)
@@ -115,13 +131,29 @@ commit 3e4454b. It ended open on the two checks that its locked limits stop
     SIGNOFF OPEN cup_pair (not signed off): 26 passed; open: power, ir
 
 The bench ran all eight runs of the trial, both stripes bit-exact against
-the model, with the IT-6 ring test in each. Coverage at this level was 99.4 %
-of lines and 98.1 % of branches. Three mutants survive at this level, and
-each is a weakness of the trial's bench rather than of the block's:
-``u_stripe1.u_reset_core.reset`` stuck at 0 (the trial's resets are shared
-and no run resets one copy in mid-traffic), a constant bit in the chroma
-clamp of ``u_stripe1.u_window`` and ``u_stripe0.u_linebuf.fetch_bank[3]``
-stuck at 1 (the block's own bench catches both).
+the model, with the IT-6 ring test in each and, in the two runs with a core
+reset, a frame on the default configuration after it. Coverage at this level
+was 99.4 % of lines and 98.1 % of branches. The frame on the defaults
+catches the mutant that the first trial let through
+(``u_stripe1.u_reset_core.reset`` stuck at 0 as the condition of the core
+configuration's reset). Two mutants survive, and neither changes an output:
+
+* 4, bit 0 of the constant in the chroma clamp's comparison of
+  ``u_stripe1.u_window`` inverted (``source > 2 - b`` for ``source > 3 - b``).
+  The two differ only where ``source`` already equals ``3 - b``, and the
+  clamp then assigns the value it already holds. A formal equivalence check
+  of the two versions of the module proves them equal, and fails when the
+  assignment is mutated instead. Stripe 1 reaches both clamp cases some
+  4,600 times each in the widths run.
+* 104, ``u_stripe0.u_linebuf.fetch_bank[3]`` stuck at 1. Bank 3 then fetches
+  in every beat, but its held word is visible only while bank 3 owns the
+  word, and each time it takes ownership the beat pair before has already
+  fetched that word. This rests on reading the RTL and on runs of the trial
+  and the block bench with added stalls at the bank boundaries; no proof was
+  made.
+
+Sign-off did not prove either of them equivalent, so it counts both as
+survivors.
 
 Not checked here
 ----------------
