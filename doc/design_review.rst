@@ -280,7 +280,7 @@ own checks.
      - The kit's deck checked 80 of the die's 400 windows.
      - minor
      - The drc check is run again with two more seeds.
-     - runs/sram_branches.rst (DRC coverage)
+     - runs/sram_branches.rst and runs/joined_leaves.rst (DRC coverage)
    * - CL-6
      - Compiled byte code of the unit benches was committed.
      - minor

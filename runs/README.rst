@@ -29,6 +29,8 @@ grid_and_stacks     37,744  GDS         +26.7     0        +6.7        2        
                                         (+38.2)            (+8.8)
 sram_branches       37,736  GDS         +24.5     0        +8.7        1         0 (0)      20,031
                                         (+28.6)            (+8.1)
+joined_leaves       37,736  GDS         +28.3     0        +8.5        2         0 (0)      20,011
+                                        (+33.5)            (+7.0)
 ==================  ======  ==========  ========  =======  ==========  ========  =========  ========
 
 The trial placements before any of these runs (trial_n8 and trial_n12) are
@@ -36,30 +38,34 @@ in their own record: +43.5 and +48.9 ps of setup slack at placement with
 ideal clocks, and no negative slack. The full sign-off run on
 grid_and_stacks ended SIGNOFF PASS, but the project's own clock check then
 measured 371.6 ps of insertion delay at SS against the limit of 350 ps. The
-run sram_branches rebuilt the clock tree to meet it (274.2 ps), and its full
-sign-off run on the committed sources, with ``--record``, ended SIGNOFF PASS
-(29 checks passed, five not applicable). Its clock check still misses the
-skew over every sink by 0.1 ps and the SRAM lead at FF by 0.3 ps
-(signoff/pending), so the block is not yet signed off.
+run sram_branches rebuilt the clock tree to meet it (274.2 ps), but missed
+the skew over every sink by 0.1 ps and the SRAM lead at FF by 0.3 ps. The
+run joined_leaves joins the small gate clones in front of the SRAMs to full
+ones after the tree and meets both (79.9 ps and 26.1 ps), with 275.0 ps of
+insertion delay. It also runs the block's M9 straps out to the die edge,
+which changes no placement or route. Its full sign-off run on the committed
+sources, with ``--record``, ended SIGNOFF PASS.
 
 The cell counts are those of synthesis. The first two runs used the netlist
 before each line-buffer bank got its own registers in its macro channel, and
 output_entries the netlist after the output entries were changed to load only
-on a push. The runs bank_registers, lead_58_55, output_entries and
-grid_and_stacks were made through make in the project's build folder,
-plain_tree in that folder one stage at a time, and the others in a scratch
+on a push. The runs bank_registers, lead_58_55, output_entries,
+grid_and_stacks and joined_leaves were made through make in the project's
+build folder, plain_tree in that folder one stage at a time, and the others in a scratch
 folder with the same scripts. The clock figures of the earlier runs are in
-the record of the clock tree, and sram_branches is the current database.
+the record of the clock tree, and joined_leaves is the current database.
 
-Eight records go with the table. Trial netlist through placement covers
+Ten records go with the table. Trial netlist through placement covers
 trial_n8 and trial_n12, and RTL changes after the first layout gives the
 reasons for the RTL changes. First routed database covers plain_tree
 and its sign-off run. Clock tree structure and SRAM lead covers the runs up to
 output_entries. SRAM stack gap and power grid covers grid_and_stacks, and SRAM clock
 branches and insertion delay covers sram_branches and the clock-tree
-attempts before it, and the read-port and clock reports of sram_branches
-hold the two reports that the requirements ask for. Integration trial on
-the views of sram_branches covers the trial level ``cup_pair``.
+attempts before it. Small gate clones joined in front of the SRAMs covers
+joined_leaves and the trials that were not kept, and the read-port and clock
+reports of joined_leaves hold the two reports that the requirements ask for
+(those of sram_branches are kept beside them). Integration trial on the
+views covers the trial level ``cup_pair``.
 
 .. image:: final_layout.png
-   :alt: routed sram_branches layout, macros along the north edge
+   :alt: routed joined_leaves layout, macros along the north edge

@@ -158,7 +158,11 @@ survivors.
 Not checked here
 ----------------
 
-The trial's drop was not measured (signoff/pending). The flat timing rests
+The trial's drop was not measured (signoff/pending). No own check stands in
+for it: the router's drop analysis takes each copy as one current at its
+centre, which is no model of a block fed through its M9 pins (a trial of it
+read 6.1% at the centre of ``u_stripe0`` and 4.8% in the south margin, where
+the block alone reads 1.74%). The flat timing rests
 on the flow's extraction of each level, not on sign-off's. The grid stage's
 own checks (straps on the copies' pins, nothing over the copies but M9
 straps on pins) have not been seen failing on a bad input.
