@@ -700,18 +700,28 @@ clock pins included. The registers' own skew target is 35 ps.
 
 The SRAMs need 50 ps of hold at every corner and have only a typical view.
 They are clocked at least 25 ps before their interface registers at FF
-(about 45 ps at SS), and delay cells mend the pins that still miss, rather
-than padding some 1,200 input pins with hold buffers. The SRAM clock pins
-hang on the register tree.
+(about 45 ps at SS). The SRAM clock pins are left out of the tree while it
+is built, so the tree balances the registers alone. Each SRAM clock pin then
+hangs on a buffer of its own, driven from the tree node three levels above
+the leaf cells of its interface registers, and that buffer is chosen after
+global routing as the one that keeps both the lead at FF and the skew over
+every sink at SS inside their limits. Delay cells mend the SRAM input pins
+that still miss hold.
 
 Clock gates sit at one fixed level of the tree, cloned so that each gate
 drives one leaf cluster. Each free cluster (skid buffers, ``advance``,
 synchronizers, capture registers) gets a matched clock buffer at the same
 level, and the tree is balanced to the gate and buffer inputs, so gated and
-free branches are equal by construction.
+free branches are equal by construction. A clone with one to three sinks is
+clocked 15 to 20 ps before a full one, which the tree does not see behind
+the clone's input, so after the tree every such clone in front of an SRAM
+gives its sinks to the nearest clone of the same gate with room, within
+20 um.
 
-Flops and clock buffers are LVT. SLVT is used only where a path needs it,
-at most 25% of the cells.
+The trunk, tree buffers, clone gates and matched buffers are SLVT, and the
+SRAM clock buffers LVT, whose delay grows more from FF to SS. Flops are LVT.
+SLVT is used only where a path or the clock needs it, at most 25% of the
+cells.
 
 RTL freeze
 ----------
