@@ -28,7 +28,6 @@ proc cell_libs {corner} {
 set block_master hyannis_cup
 set block_instances {u_stripe0 u_stripe1}
 set slices {u_input0 u_output0 u_input1 u_output1}
-# The abstract is a copy of the view with M9 opened between the supply pins and the block's edges.
 set block_views $::env(FLOW_BLOCK_VIEWS)
 set block_lef $::env(FLOW_BLOCK_LEF)
 set block_libs [dict create SS $block_views/hyannis_cup_slow.lib TT $block_views/hyannis_cup_typical.lib \
