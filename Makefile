@@ -10,7 +10,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: tools-present all synth floorplan place cts route final views views-commit pair-ci clock-report equiv bench early floorplan-check ci signoff clean FORCE
+.PHONY: tools-present all synth floorplan place cts route final views views-commit pair-ci clock-report equiv frozen-equiv bench early floorplan-check ci signoff clean FORCE
 
 all: final
 
@@ -132,6 +132,22 @@ equiv: $(PLACE_NETLIST) $(SYNTH_NETLIST)
 	mkdir -p $(EQUIV_DIR)/ref
 	$(call write_reference,$(TOP),$(EQUIV_DIR)/ref,scan_out,$(RTL_FILES))
 	$(call prove_equivalence,$(TOP),$(PLACE_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR),clk ring_clk,scan_en=0,scan_out)
+
+# The RTL changed after the freeze, so it is proved equal to the frozen RTL both ways, each against the
+# netlist synthesized from the other. This needs the repository's history.
+FROZEN_RTL_COMMIT := 72e86d3
+FROZEN_DIR := $(BUILD)/frozen
+
+frozen-equiv: $(SYNTH_NETLIST)
+	rm -rf $(FROZEN_DIR)
+	mkdir -p $(FROZEN_DIR)/source $(FROZEN_DIR)/synth $(FROZEN_DIR)/new_rtl/ref $(FROZEN_DIR)/frozen_rtl/ref
+	git archive $(FROZEN_RTL_COMMIT) rtl design.json | tar -x -C $(FROZEN_DIR)/source
+	frozen_files="$$(cd $(FROZEN_DIR)/source && python3 -c 'import json; print(" ".join("$(FROZEN_DIR)/source/" + f for f in json.load(open("design.json"))["files"]))')"; \
+	$(call synthesize,$(TOP),$(FUNC_SDC),$(FROZEN_DIR)/synth,$$frozen_files); \
+	$(call write_reference,$(TOP),$(FROZEN_DIR)/frozen_rtl/ref,,$$frozen_files)
+	$(call write_reference,$(TOP),$(FROZEN_DIR)/new_rtl/ref,,$(RTL_FILES))
+	$(call prove_equivalence,$(TOP),$(FROZEN_DIR)/synth/$(TOP).v,$(FROZEN_DIR)/synth/stages,$(FROZEN_DIR)/new_rtl,clk ring_clk,,)
+	$(call prove_equivalence,$(TOP),$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(FROZEN_DIR)/frozen_rtl,clk ring_clk,,)
 
 # sign-off runs
 bench:

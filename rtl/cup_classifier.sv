@@ -119,8 +119,10 @@ module cup_classifier
   end
 
   // boundary products and magnitudes
-  logic signed [19:0] cosine_product [2][COSINES];
-  logic signed [19:0] sine_product [2][SINES];
+  // The slot is a packed index, so that every tool names a bit of [pixel][slot] alike. Each product is read
+  // into a signed wire before it is compared.
+  logic [COSINES-1:0][19:0] cosine_product [2];
+  logic [SINES-1:0][19:0] sine_product [2];
   logic [10:0] magnitude_u [2];
   logic [11:0] magnitude_v [2];
   logic [11:0] trace [2];
@@ -206,7 +208,7 @@ module cup_classifier
 
   // coherence
   logic [11:0] strength [2];
-  logic [18:0] threshold_trace [2][3];
+  logic [2:0][18:0] threshold_trace [2];
 
   always_ff @(posedge gated_clock) begin
     for (int pixel = 0; pixel < 2; pixel++) begin

@@ -23,10 +23,12 @@ module cup_tensor (
   );
 
   // sobel at the two new site columns (window columns 1 and 2) of rows y - 1 to y + 1
-  logic [6:0] magnitude_x [3][2];
-  logic [6:0] magnitude_y [3][2];
-  logic negative_x [3][2];
-  logic negative_y [3][2];
+  // Site arrays keep the column as a packed index, so that every tool names a bit of [row][column] alike.
+  // Declared as name [3][2], the sign-off reader numbered the columns from the other end.
+  logic [1:0][6:0] magnitude_x [3];
+  logic [1:0][6:0] magnitude_y [3];
+  logic [1:0] negative_x [3];
+  logic [1:0] negative_y [3];
 
   // both differences are formed so that the magnitude is a mux after the adders rather than a negation
   always_ff @(posedge gated_clock) begin
@@ -57,10 +59,10 @@ module cup_tensor (
   end
 
   // products, the cross term as magnitude and sign
-  logic [6:0] product_xx [3][2];
-  logic [6:0] product_yy [3][2];
-  logic [6:0] product_xy [3][2];
-  logic negative_xy [3][2];
+  logic [1:0][6:0] product_xx [3];
+  logic [1:0][6:0] product_yy [3];
+  logic [1:0][6:0] product_xy [3];
+  logic [1:0] negative_xy [3];
 
   always_ff @(posedge gated_clock) begin
     for (int row = 0; row < 3; row++) begin

@@ -90,3 +90,50 @@ netlist byte for byte (SHA-256 starting 3772d1d3a581), and the same copy of
 the classifier that gives code 12 made the bench fail in Verilator::
 
     [8000] %Error: cup_tapfile.sv:85: Assertion failed in cup_tb.dut.u_tapfile.g_lane[0].g_row[0].g_direction_range.direction_in_range: 'assert' failed.
+
+Arrays with two unpacked dimensions
+-----------------------------------
+
+The sign-off command's rtl check found the next states of the tensor's six
+cross-product signs (``negative_xy``) and of bits 1 to 9 of its two new
+cross sums (``column_cross[2]`` and ``column_cross[3]``) different from the
+netlist, although synthesis kept every register by name. The tensor was
+therefore listed whole as retimed. The check's points file read, for one
+sign register::
+
+    differs registers u_tensor.negative_xy[0][0]
+
+and the netlist forms that register exactly as the RTL does, as the
+exclusive or of ``negative_x[0][0]`` and ``negative_y[0][0]``, both fed
+from window columns 0 and 2 (site column 1).
+
+The difference is in the names, not in the logic. The signs were declared
+as ``logic negative_xy [3][2]``. The check's RTL reader folds the inner
+unpacked dimension into a two-bit word with element 0 as its upper bit, so
+its register ``negative_xy[0][0]`` is the sign of site column 2, while
+synthesis and the simulator call that register ``negative_xy[0][1]``. The
+check pairs the sign flops by name, and the two signs of a row have the
+same next-state function in terms of their inputs, so it cannot pair them
+by function as it does the magnitudes. A module of three such arrays shows
+the same: the register that takes input bit ``a[0][0]`` is ``nx[0][0]``
+in the synthesized netlist and ``nx[0][1]`` in the check's reading. In
+the forms ``logic [1:0] nx [3]`` and ``logic [1:0][6:0] m [3]`` (one
+unpacked dimension, the rest packed) the check's reader and synthesis give
+every register the same name.
+
+The tensor's site arrays (magnitudes, signs and products) and the
+classifier's boundary products and threshold products are now declared
+with one unpacked dimension and the rest packed. The classifier's products
+are signed, so each is read into a signed wire, as before, before it is
+compared. The lanes keep two signed arrays of the old form
+(``isotropic`` and ``mix_high``), whose elements are sign-extended where
+they are read. Their registers have distinct next-state functions, which
+the check pairs, so they were left as they are.
+
+Synthesis of the new RTL gives 37,753 standard cells against 37,736, because the
+netlist is built from the new reading. The new RTL was proved equal to the
+frozen RTL both ways with the equivalence checker (``make frozen-equiv``):
+the new RTL against the netlist synthesized from the frozen RTL, and the
+frozen RTL against the netlist synthesized from the new RTL. Both proofs
+ended equivalent. Every bench run passed (design and bench checks), and the
+rtl check passed with the tensor no longer listed as retimed.

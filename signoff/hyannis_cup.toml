@@ -114,10 +114,6 @@ registers = [
 ]
 reason = "synthesis keeps registers by name but removes unread ones, which takes the six low bits of each threshold product of the classifier, because the comparison with the strength shifted left by six never depends on them. The random runs cover the coherence level that the comparison feeds"
 
-[[retimed]]
-registers = ["u_tensor.*"]
-reason = "the rtl check finds the next states of the six cross-product signs of the tensor and of bits 1 to 9 of its two new cross sums different, although synthesis keeps them by name and forms each sign as the exclusive or of its two Sobel signs as the RTL does, and with only those listed it no longer pairs the boundary products of the classifier that the tensor feeds, so the tensor stays listed whole. The equivalence proof of the placed netlist against the RTL covers it, and the random runs cover what it feeds"
-
 # hand-off views, committed and built again by make views
 [[rebuilt]]
 committed = "views/hyannis_cup.lef"
