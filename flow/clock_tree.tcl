@@ -126,44 +126,6 @@ proc clock_parent {net} {
     return {}
 }
 
-# Each SRAM clock pin hangs on its own buffer from the tree node a fixed number of levels above the leaf
-# cells of the registers that drive it, which gives the lead without delaying the registers. The buffer is
-# sized after global routing.
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set index 0
-foreach iterm $sram_clocks {
-    set sram [$iterm getInst]
-    set votes [dict create]
-    set registers [driving_registers $sram]
-    foreach register $registers {
-        set net [[$register findITerm CLK] getNet]
-        set driver NULL
-        for {set level 0} {$level <= $sram_clock_levels} {incr level} {
-            lassign [clock_parent $net] net driver
-            if {$net eq ""} {
-                break
-            }
-        }
-        if {$net ne ""} {
-            dict incr votes "$net $driver"
-        }
-    }
-    if {![dict size $votes]} {
-        error "clock tree: no tree node found for [$sram getName]"
-    }
-    lassign [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0] node anchor
-    set buffer [odb::dbInst_create $block $sram_buffer_master clock_sram_buffer_$index]
-    [$buffer findITerm A] connect $node
-    set sram_net [odb::dbNet_create $block clock_sram_$index]
-    $sram_net setSigType CLOCK
-    [$buffer findITerm Y] connect $sram_net
-    $iterm connect $sram_net
-    $buffer setLocation {*}[$anchor getLocation]
-    $buffer setPlacementStatus PLACED
-    puts "clock tree: [$sram getName] on [$node getName] through [$buffer getName], beside [$anchor getName]"
-    incr index
-}
-
 # A gate clone with only a few sinks is clocked 15 to 20 ps before a full one, which the tree builder does
 # not see behind the clone's input. Where such a clone clocks registers in front of an SRAM, it sets the
 # SRAM's lead, so its sinks join the nearest clone of the same gate that has room, and the empty clone is
@@ -226,6 +188,47 @@ foreach gate [dict values $small_gates] {
         [expr {double([lindex $target 0]) / [$block getDbUnitsPerMicron]}]]
 }
 puts "clock tree: $joined small gate clones in front of the SRAMs joined to full ones"
+global_connect
+detailed_placement
+
+# Each SRAM clock pin hangs on its own buffer from the tree node a fixed number of levels above the leaf
+# cells of the registers that drive it, which gives the lead without delaying the registers. The buffer is
+# sized after global routing.
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set index 0
+foreach iterm $sram_clocks {
+    set sram [$iterm getInst]
+    set votes [dict create]
+    set registers [driving_registers $sram]
+    foreach register $registers {
+        set net [[$register findITerm CLK] getNet]
+        set driver NULL
+        for {set level 0} {$level <= $sram_clock_levels} {incr level} {
+            lassign [clock_parent $net] net driver
+            if {$net eq ""} {
+                break
+            }
+        }
+        if {$net ne ""} {
+            dict incr votes "$net $driver"
+        }
+    }
+    if {![dict size $votes]} {
+        error "clock tree: no tree node found for [$sram getName]"
+    }
+    lassign [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0] node anchor
+    set buffer [odb::dbInst_create $block $sram_buffer_master clock_sram_buffer_$index]
+    [$buffer findITerm A] connect $node
+    set sram_net [odb::dbNet_create $block clock_sram_$index]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    $buffer setLocation {*}[$anchor getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "clock tree: [$sram getName] on [$node getName] through [$buffer getName], beside [$anchor getName]"
+    incr index
+}
+
 global_connect
 detailed_placement
 

@@ -108,7 +108,10 @@ set rc_rules $platform_dir/rcx_patterns.rules
 # clock tree
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_max_skew 35
+# Skew bound of the tree builder at the leaf cells' inputs. The leaf cells behind them add another 20 ps of
+# spread, and the SRAM lead of 25 ps at FF costs about 45 ps of the 80 ps at SS, so the bound is 15 ps and
+# not the registers' own 35 ps.
+set clock_max_skew 15
 set clock_cluster_size 24
 set clock_cluster_span 14.0
 set clock_leaf_gate ICGx4_ASAP7_75t_SL
