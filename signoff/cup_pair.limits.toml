@@ -1,6 +1,7 @@
 # Integration trial: two copies of the hardened hyannis_cup in a trial chip floorplan, read from their
 # hand-off views. Its own cells are the neighbouring-stage registers, port buffers, the top clock tree and
-# the ring glue.
+# the ring glue. Each copy's power is its own sign-off run's, in which the SRAM macros count 3.0 mW (256x256)
+# and 0.6 mW (256x32) each, as estimates.
 kind = "block"
 kit = "asap7"
 cells = 1000
@@ -10,10 +11,6 @@ ir_drop_pct = 3.0
 
 [routing]
 top_layer = "M7"
-
-[power]
-macro_mw.fakeram7_256x256 = 3.0
-macro_mw.fakeram7_256x32 = 0.6
 
 [[timing.clock]]
 name = "clk"
