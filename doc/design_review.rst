@@ -250,23 +250,23 @@ own checks.
      - The tree is built to the registers alone in SLVT, and each SRAM
        clock hangs on its own branch above its interface registers, sized
        after global routing. Gate clones of one to three sinks in front of
-       the SRAMs join a full clone of their gate after the tree. Insertion
-       delay 275.0 ps, skew over every sink 79.9 ps, SRAM lead at FF at
-       least 26.1 ps.
-     - own clock check, run joined_leaves
+       the SRAMs join a full clone of their gate after the tree, and the
+       tree is balanced to the leaf inputs within 15 ps. Insertion delay
+       288.3 ps, skew over every sink 72.7 ps, SRAM lead at FF at least
+       26.3 ps.
+     - own clock check, runs joined_leaves and packed_arrays
    * - CL-2
      - No full sign-off run had seen the committed sources with the outline
        goal.
      - serious
      - A full run with ``--record`` on the committed sources.
-     - sign-off run of joined_leaves (runs/README.rst)
+     - sign-off runs of joined_leaves and packed_arrays (runs/README.rst)
    * - CL-3
      - The exception on merged registers listed the tensor and the
        classifier whole.
      - minor
      - The classifier's entry names only the 36 threshold-product bits that
-       synthesis removes as unread. The tensor stays listed whole, since
-       the register check fails on every narrower list.
+       synthesis removes as unread. The tensor's entry is gone (CL-7).
      - sign-off check ``rtl``
    * - CL-4
      - At NUM_DIRECTIONS = 12 a class code of 12 to 15 would index past the
@@ -286,6 +286,22 @@ own checks.
      - minor
      - Removed, and ignored.
      - .gitignore
+   * - CL-7
+     - With the tensor's entry taken out, the register check reported the
+       next states of the six cross signs ``u_tensor.negative_xy`` and of
+       bits 1 to 9 of ``u_tensor.column_cross[2]`` and ``[3]`` as
+       different, while the netlist forms each sign as the RTL does. The
+       signs were declared ``logic name [3][2]``, and the check's reader
+       numbers the inner unpacked dimension from the other end, so its
+       ``negative_xy[0][0]`` is the netlist's ``negative_xy[0][1]``, and
+       the two signs of a row cannot be told apart by function.
+     - serious
+     - The tensor's site arrays and the classifier's products are declared
+       with one unpacked dimension and the rest packed, which every tool
+       numbers alike. The new RTL is proved equal to the frozen RTL both
+       ways, and the tensor is no longer listed as retimed.
+     - sign-off check ``rtl`` and ``make frozen-equiv``, run packed_arrays
+       (runs/rtl_changes.rst)
 
 Integration trial review
 ------------------------
@@ -324,8 +340,8 @@ timing.
      - serious
      - The trial is fed in the block's bump pattern and held to 3% per
        rail.
-     - the trial's drop check, which its locked SRAM power entries stop
-       before it measures (signoff/pending); not yet covered
+     - the trial's drop check (1.83% VDD, 1.81% VSS, run packed_arrays,
+       runs/pair_trial.rst)
    * - IT-4
      - A top grid on M8 and M9 cannot join the copies, whose own straps
        fill those layers.
@@ -348,3 +364,14 @@ timing.
        plus one ring cycle.
      - the trial's bench (first shift at the sixth ring edge, both
        configurations read back)
+   * - IT-7
+     - The trial's limits gave the SRAM masters a macro power, but at the
+       trial's level the SRAMs lie inside the copies, so the power and
+       drop checks stopped with an error before they measured.
+     - serious
+     - The entries are gone from the trial's limits, and each copy counts
+       with its own sign-off run's power (66.22 mW, of which 39.83 mW rest
+       on the SRAM estimates).
+     - the trial's power and drop checks, with where each copy's current
+       enters the top's grid read from the drop analysis's current file
+       (runs/pair_trial.rst)

@@ -5,43 +5,43 @@ Hyannis-CUP is delivered as one flat hard block, ``hyannis_cup``, for the
 chip's picture-quality processor, which places two copies, one for each
 vertical stripe. This page gives what the top level needs to place, clock,
 power and time the block. Ports and the programmable fields are in the
-interface specification. Figures are those of the run joined_leaves
+interface specification. Figures are those of the run packed_arrays
 (runs/README.rst) unless a row names another.
 
 Outline and pins
 ----------------
 
-The block is 241.866 um wide and 153.36 um tall (37,092.6 um2, 1.58:1), with
+The block is 241.812 um wide and 153.36 um tall (37,084.3 um2, 1.58:1), with
 its origin at the southwest corner. It is placed R0. Signal pins lie on the
 die edge, 0.108 um apart within a group.
 
 =========================  ====  =====  ==================================
 pins                       edge  layer  position along the edge (um)
 =========================  ====  =====  ==================================
-``vin_cb[9:0]``            west  M4     y 58.85 to 59.71
-``vin_cr[9:0]``            west  M4     y 59.81 to 60.67
-``vin_eol``                west  M4     y 60.77
-``vin_luma[19:0]``         west  M4     y 60.86 to 62.69
-``vin_ready``              west  M4     y 62.78
-``vin_sof``                west  M4     y 62.88
-``vin_valid``              west  M4     y 62.98
-``vout_eol``               east  M4     y 22.46
-``vout_pixel[59:0]``       east  M4     y 22.56 to 28.22
-``vout_ready``             east  M4     y 28.32
-``vout_sof``               east  M4     y 28.42
-``vout_valid``             east  M4     y 28.51
-``clk``                    south M5     x 2.69
-``rst_n``                  south M5     x 3.79
-``ring_clk``               south M5     x 4.85
-``rst_ring_n``             south M5     x 5.95
-``ring_in``                south M5     x 7.01
-``ring_shift``             south M5     x 8.11
-``ring_commit``            south M5     x 9.17
-``ring_out``               south M5     x 10.27
-``ring_pending``           south M5     x 11.33
-``scan_en``                south M5     x 12.43
-``scan_in[8:0]``           south M5     x 13.49 to 22.13
-``scan_out[8:0]``          south M5     x 23.23 to 31.87
+``vin_cb[9:0]``            west  M4     y 58.86 to 59.72
+``vin_cr[9:0]``            west  M4     y 59.82 to 60.68
+``vin_eol``                west  M4     y 60.78
+``vin_luma[19:0]``         west  M4     y 60.88 to 62.70
+``vin_ready``              west  M4     y 62.80
+``vin_sof``                west  M4     y 62.89
+``vin_valid``              west  M4     y 62.99
+``vout_eol``               east  M4     y 27.66
+``vout_pixel[59:0]``       east  M4     y 27.76 to 33.42
+``vout_ready``             east  M4     y 33.52
+``vout_sof``               east  M4     y 33.61
+``vout_valid``             east  M4     y 33.71
+``clk``                    south M5     x 2.70
+``rst_n``                  south M5     x 3.80
+``ring_clk``               south M5     x 4.86
+``rst_ring_n``             south M5     x 5.96
+``ring_in``                south M5     x 7.02
+``ring_shift``             south M5     x 8.12
+``ring_commit``            south M5     x 9.18
+``ring_out``               south M5     x 10.28
+``ring_pending``           south M5     x 11.34
+``scan_en``                south M5     x 12.44
+``scan_in[8:0]``           south M5     x 13.50 to 22.14
+``scan_out[8:0]``          south M5     x 23.24 to 31.88
 =========================  ====  =====  ==================================
 
 Signals of the block use M1 to M7. M8 and M9 carry power only, and the
@@ -51,7 +51,7 @@ pins.
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on M9, 23 straps of each net 1.8 um wide,
+``VDD`` and ``VSS`` are pins on M9, 22 straps of each net 1.8 um wide,
 running north-south from the south edge to the north edge on a pitch of
 10.8 um. A top's
 M9 straps must lie exactly on these pins, so a copy is placed on the top's
@@ -71,8 +71,8 @@ VSS    4.16, 47.36, 90.56, 133.76, 176.96, 220.16    36.56, 79.76, 122.96
 With these points the static drop at the workload's power is 1.74% on VDD
 and 1.57% on VSS, against the specification's 3% per rail. In a hierarchy
 the drops of the levels add, so the chip's grid must leave the block that
-share of the supply. The power at the workload at TT is 66.2 mW, of which
-39.8 mW are the SRAM macros. Every power figure that rests on the macros is
+share of the supply. The power at the workload at TT is 66.22 mW, of which
+39.83 mW are the SRAM macros. Every power figure that rests on the macros is
 an estimate: they have only a typical view, and the analysis adds 3.0 mW
 for each 256x256 and 0.6 mW for each 256x32.
 
@@ -81,9 +81,10 @@ Clocks and timing
 
 The block is timed with its clock latency propagated from the ``clk`` pin.
 From the extracted layout, without derates, the registers see the clock
-247.6 to 275.0 ps after the pin at SS and 155.0 to 178.0 ps at FF, with a
-mean of 265.0 ps at SS. The SRAM clock pins come 195.0 to 217.7 ps after the
-pin at SS. The Liberty views carry the insertion delay that a top balances
+264.6 to 288.3 ps after the pin at SS and 163.8 to 179.2 ps at FF, with a
+mean of 278.1 ps at SS and 175.1 ps at FF (sign-off's clock figures). The
+SRAM clock pins come 215.6 to 228.7 ps after the pin at SS and 128.8 to
+144.1 ps at FF. The Liberty views carry the insertion delay that a top balances
 to as the ``clk`` pin's ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs. The neighbouring stages of the chip should be clocked at the block's
 mean register arrival, because the block's port budgets count from there.
@@ -179,18 +180,22 @@ What the trial showed:
   stands.
 * The Liberty views time the boundary paths as the flat netlists do: the
   slack of every path between a slice and a copy agrees within 1.5 ps of
-  setup at SS and 1.2 ps of hold at FF (flat timing with each copy's final
+  setup at SS and 1.0 ps of hold at FF (flat timing with each copy's final
   netlist and parasitics, one corner a session). An earlier reading of up to
   8.3 ps came from the flat timing itself, which had loaded both corners in
   one session, so the fast corner took the slow libraries' pin
   capacitances.
 * The insertion delay in the views is a range. With the slices balanced to
-  its middle, they are clocked 2.3 to 5.7 ps before the block's mean
-  register arrival at SS and 10.6 to 16.8 ps before it at FF. A chip should
+  its middle, they are clocked 12.2 to 17.7 ps before the block's mean
+  register arrival at SS and 12.0 to 16.4 ps before it at FF. A chip should
   balance its neighbouring stages to the block's mean register arrival given
   above.
-* The trial's power and drop checks did not run: its locked limits name the
-  SRAM masters, which are no macros at that level (signoff/pending).
+* With each copy counted at its own run's 66.22 mW, the trial draws
+  133.87 mW, and its drop is 1.83% on VDD and 1.81% on VSS, worst in the
+  east margin. Its drop analysis takes each copy's current at the nodes of
+  the copy's M9 pin shapes (the middle and the ends of each pin), not
+  through the block's own grid, so the drop inside a copy is the block's
+  own figure above.
 
 No acceptance beyond the trial is claimed: the views have not been read by
 the chip's own flow.

@@ -629,9 +629,13 @@ vertical weights). N is therefore set to 12, the legal value nearest the
 planned count. The line buffer then took its own address, capture, word and
 write-back registers in each bank's channel, as the floorplan requires, which
 brought the synthesized block to 37,775 cells and 9,525 flops (5,618 um2 of
-standard cells). The planned size is corrected to about 40,000 cells as
-placed. Nothing is added or removed to reach a size. The floorplan follows
-from the count (section Floorplan).
+standard cells). The planned size is corrected to about 40,000 standard
+cells as synthesized. The requirements count cells as placed, and placement,
+the clock tree and the repairs add several thousand more (45,156 as placed
+in release 1.0, of which 4,944 are hold buffers), so the block lands near
+the requirements' 50,000 as placed without any cell added to reach it. Nothing
+is added or removed to reach a size. The floorplan follows from the
+synthesized count (section Floorplan).
 
 Floorplan
 ---------
@@ -696,7 +700,11 @@ the far northeast macros and the lanes. A buffered trunk on M6 and M7 with a
 double-width, double-spacing rule carries the clock to the middle of the
 block, where the tree fans out. The target is 300 ps of insertion delay at
 SS against the limit of 350 ps, and 80 ps of skew over every sink, the SRAM
-clock pins included. The registers' own skew target is 35 ps.
+clock pins included. The registers' own skew target is 35 ps. The tree is
+balanced to the leaf cells' inputs within 15 ps, because the leaf cells add
+some 20 ps of spread behind their inputs (a clone with one sink is about
+20 ps faster than one with 24) and the SRAM lead takes about 45 ps of the
+80 ps at SS.
 
 The SRAMs need 50 ps of hold at every corner and have only a typical view.
 They are clocked at least 25 ps before their interface registers at FF
@@ -716,7 +724,8 @@ free branches are equal by construction. A clone with one to three sinks is
 clocked 15 to 20 ps before a full one, which the tree does not see behind
 the clone's input, so after the tree every such clone in front of an SRAM
 gives its sinks to the nearest clone of the same gate with room, within
-20 um.
+20 um. The SRAM clock pins are hung after these joins, so that each SRAM's
+branch is found from the leaves that its interface registers end on.
 
 The trunk, tree buffers, clone gates and matched buffers are SLVT, and the
 SRAM clock buffers LVT, whose delay grows more from FF to SS. Flops are LVT.

@@ -31,6 +31,8 @@ sram_branches       37,736  GDS         +24.5     0        +8.7        1        
                                         (+28.6)            (+8.1)
 joined_leaves       37,736  GDS         +28.3     0        +8.5        2         0 (0)      20,011
                                         (+33.5)            (+7.0)
+packed_arrays       37,753  GDS         +26.8     0        +6.9        4         0 (0)      19,695
+                                        (+38.9)            (+7.4)
 ==================  ======  ==========  ========  =======  ==========  ========  =========  ========
 
 The trial placements before any of these runs (trial_n8 and trial_n12) are
@@ -44,28 +46,36 @@ run joined_leaves joins the small gate clones in front of the SRAMs to full
 ones after the tree and meets both (79.9 ps and 26.1 ps), with 275.0 ps of
 insertion delay. It also runs the block's M9 straps out to the die edge,
 which changes no placement or route. Its full sign-off run on the committed
-sources, with ``--record``, ended SIGNOFF PASS.
+sources, with ``--record``, ended SIGNOFF PASS. The run packed_arrays lays
+out the RTL whose tensor and classifier arrays are declared with one
+unpacked dimension. The flow of joined_leaves missed the clock on that
+netlist (skew 80.0 ps, SRAM lead 19.7 ps), and the tree builder's skew
+bound at the leaf inputs went from 35 to 15 ps, which gives 72.7 ps of skew,
+26.3 ps of lead and 288.3 ps of insertion delay, and 4,944 hold buffers
+against 7,501. Its full sign-off run with ``--record`` ended SIGNOFF PASS,
+and it is the current database.
 
 The cell counts are those of synthesis. The first two runs used the netlist
 before each line-buffer bank got its own registers in its macro channel, and
 output_entries the netlist after the output entries were changed to load only
 on a push. The runs bank_registers, lead_58_55, output_entries,
-grid_and_stacks and joined_leaves were made through make in the project's
+grid_and_stacks, joined_leaves and packed_arrays were made through make in the project's
 build folder, plain_tree in that folder one stage at a time, and the others in a scratch
 folder with the same scripts. The clock figures of the earlier runs are in
-the record of the clock tree, and joined_leaves is the current database.
+the record of the clock tree.
 
-Ten records go with the table. Trial netlist through placement covers
+Twelve records go with the table. Trial netlist through placement covers
 trial_n8 and trial_n12, and RTL changes after the first layout gives the
 reasons for the RTL changes. First routed database covers plain_tree
 and its sign-off run. Clock tree structure and SRAM lead covers the runs up to
 output_entries. SRAM stack gap and power grid covers grid_and_stacks, and SRAM clock
 branches and insertion delay covers sram_branches and the clock-tree
 attempts before it. Small gate clones joined in front of the SRAMs covers
-joined_leaves and the trials that were not kept, and the read-port and clock
-reports of joined_leaves hold the two reports that the requirements ask for
-(those of sram_branches are kept beside them). Integration trial on the
-views covers the trial level ``cup_pair``.
+joined_leaves and the trials that were not kept. Packed site arrays and a
+tighter tree covers packed_arrays, and the read-port and clock reports of
+packed_arrays hold the two reports that the requirements ask for (those of
+sram_branches and joined_leaves are kept beside them). Integration trial on
+the views covers the trial level ``cup_pair``.
 
 .. image:: final_layout.png
-   :alt: routed joined_leaves layout, macros along the north edge
+   :alt: routed packed_arrays layout, macros along the north edge

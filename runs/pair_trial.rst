@@ -2,26 +2,25 @@ Integration trial on the views
 ==============================
 
 The trial level ``cup_pair`` was laid out with two copies of the block, each
-read from the committed LEF and Liberty views of run joined_leaves and from
+read from the committed LEF and Liberty views of run packed_arrays and from
 its GDS, netlist and parasitics as ``make views`` builds them. Its floorplan,
 grid and clock tree are described in integration/layout.rst. The top holds
-2,043 cells besides fill and taps (444 flops, 250 port buffers, 237 hold
-buffers and 57 clock buffers), 1,359 of them from synthesis.
+2,081 cells besides fill and taps, 1,359 of them from synthesis and 444 of
+them flops.
 
 Stages
 ------
 
 Slacks are the flow's own, setup at SS and hold at FF, on extracted wires at
-the final stage. The first global route left 19 tracks over on 17 gcell
-edges, and detailed routing ended without violations.
+the final stage. The first global route left 7 tracks over on 7 gcell
+edges and the last 2, and detailed routing ended without violations.
 
 ===============  ==========  =========
 stage            setup (ps)  hold (ps)
 ===============  ==========  =========
-placed           +65.3       (ideal)
-clock tree       +38.8       +8.2
-global route     +34.6       +7.0
-final            +42.3       +6.7
+clock tree       +57.5       +6.1
+global route     +100.7      +6.1
+final            +92.9       +6.1
 ===============  ==========  =========
 
 Faults found on the way
@@ -54,27 +53,26 @@ Faults found on the way
 Clock balance
 -------------
 
-The copies' clock pins see the clock 161.5 and 161.6 ps after the top's pin
-at SS (0.1 ps apart) and 101.3 and 102.6 ps at FF. The slices are balanced to
-each copy's pin plus the middle of the views' insertion range. The flat run
-measures against the block's own reference register instead, and there the
-slices come 2.3 to 5.7 ps early at SS and 10.6 to 16.8 ps at FF, because the
-middle of the range lies below the block's mean arrival. From the flat run
-(``make pair-flat``)::
+The slices are balanced to each copy's pin plus the middle of the views'
+insertion range. The flat run measures against the block's own reference
+register instead, and there the slices come 12.2 to 17.7 ps early at SS and
+12.0 to 16.4 ps at FF, because the middle of the range (the SRAM clocks at
+its low end) lies below the block's mean register arrival. Every boundary
+still meets setup and hold (below). From the flat run (``make pair-flat``)::
 
     corner sink         arrival    offset
-    SS   u_stripe0      390.3            (u_linebuf.chroma[0]$_DFF_P_/CLK)
-    SS   u_input0       386.1      -4.2
-    SS   u_output0      388.0      -2.3
-    SS   u_stripe1      389.8            (u_linebuf.chroma[0]$_DFF_P_/CLK)
-    SS   u_input1       384.1      -5.7
-    SS   u_output1      385.6      -4.2
-    FF   u_stripe0      255.3            (u_linebuf.chroma[0]$_DFF_P_/CLK)
-    FF   u_input0       244.7     -10.6
-    FF   u_output0      242.5     -12.8
-    FF   u_stripe1      256.4            (u_linebuf.chroma[0]$_DFF_P_/CLK)
-    FF   u_input1       243.8     -12.6
-    FF   u_output1      239.6     -16.8
+    SS   u_stripe0      367.5            (u_linebuf.u_bank[3].held_chroma[16]$_DFFE_PP_/CLK)
+    SS   u_input0       355.4     -12.2
+    SS   u_output0      351.0     -16.5
+    SS   u_stripe1      368.9            (u_linebuf.u_bank[3].held_chroma[16]$_DFFE_PP_/CLK)
+    SS   u_input1       355.3     -13.7
+    SS   u_output1      351.3     -17.7
+    FF   u_stripe0      239.6            (u_linebuf.u_bank[3].held_chroma[16]$_DFFE_PP_/CLK)
+    FF   u_input0       227.4     -12.2
+    FF   u_output0      227.6     -12.0
+    FF   u_stripe1      241.0            (u_linebuf.u_bank[3].held_chroma[16]$_DFFE_PP_/CLK)
+    FF   u_input1       226.7     -14.4
+    FF   u_output1      224.6     -16.4
 
 Flat timing
 -----------
@@ -82,29 +80,28 @@ Flat timing
 ``make pair-flat`` times the trial twice in each mode and corner, once with
 the copies as their Liberty views and once flat, with each copy's final
 netlist and parasitics under its instance. Each session loads one corner
-only, setup is judged at SS and hold at FF. Both modes pass flat: +28.4 ps
-of setup and +8.4 ps of hold in ``func`` (+44.7 ps and +8.4 ps with the
-Liberty views). Every boundary between a slice and a copy agrees within
-1.5 ps of setup and 1.2 ps of hold::
+only, setup is judged at SS and hold at FF. Both modes pass flat: +27.0 ps
+of setup and +6.1 ps of hold in ``func``. Every boundary between a slice and
+a copy agrees within 1.5 ps of setup and 1.0 ps of hold::
 
     func boundary              setup SS    Liberty    diff    hold FF    Liberty    diff
-    u_input0 -> u_stripe0         483.7      484.5    -0.8       42.4       41.4    +1.0
-    u_stripe0 -> u_input0         366.8      365.4    +1.4       81.9       82.8    -0.9
-    u_output0 -> u_stripe0        447.3      448.1    -0.8       60.2       59.0    +1.2
-    u_stripe0 -> u_output0        402.7      401.2    +1.5       28.8       29.8    -1.0
-    u_input1 -> u_stripe1         487.1      487.7    -0.6       37.2       36.4    +0.8
-    u_stripe1 -> u_input1         333.9      332.6    +1.3       80.9       81.6    -0.7
-    u_output1 -> u_stripe1        438.4      439.1    -0.7       60.0       59.1    +0.9
-    u_stripe1 -> u_output1        399.2      397.8    +1.4       29.9       30.7    -0.8
+    u_input0 -> u_stripe0         454.4      454.9    -0.5       38.6       37.9    +0.7
+    u_stripe0 -> u_input0         293.7      292.2    +1.5      110.6      111.3    -0.7
+    u_output0 -> u_stripe0        402.7      403.4    -0.7       56.1       55.1    +1.0
+    u_stripe0 -> u_output0        460.2      458.7    +1.5       39.2       40.0    -0.8
+    u_input1 -> u_stripe1         458.0      458.6    -0.6       36.1       35.3    +0.8
+    u_stripe1 -> u_input1         321.3      319.9    +1.4      114.8      115.5    -0.7
+    u_output1 -> u_stripe1        408.1      408.7    -0.6       50.2       49.2    +1.0
+    u_stripe1 -> u_output1        441.8      440.4    +1.4       41.5       42.2    -0.7
 
 The flat worst setup path lies inside a copy, which the Liberty run does not
 time, so the two worst figures differ while every boundary agrees.
 ``make pair-flat-selftest`` reads ``u_stripe1`` without its parasitics, and
 the script fails at both corners, for example at FF::
 
-    FAIL top: 262 drivers without parasitics
-    FAIL u_stripe1: 51642 drivers without parasitics
-    FAIL hold slack -23.926624 ps at FF
+    FAIL top: 222 drivers without parasitics
+    FAIL u_stripe1: 49206 drivers without parasitics
+    FAIL hold slack -32.058578 ps at FF
     FLAT TIMING FAIL flat func FF: 3 failures
 
 In the shift mode the timer passes no clock edge through the copies' clock
@@ -116,53 +113,100 @@ Sign-off
 
 The full run of ``cup_pair`` with ``--record`` followed the block's run
 with ``--record`` (SIGNOFF PASS, 29 checks passed) on the same GDS and RTL,
-and was made on commit 2799271. It ended open on the two checks that its locked limits stop
-(excerpt of its report)::
+and was made on commit 6b2bdd4. It ended SIGNOFF PASS (excerpt of its
+report)::
 
-    setup/func/SS   0.048654 ns (at least 0), s1_vin_valid to u_input1.head[23]$_DFFE_PP_/D
-    hold/func/FF    0.004607 ns (at least 0), ring_shift to u_stripe1/ring_shift
-    port_skew/func/SS/clk 0.0077263 ns (at most 0.0444); 0 of 428 port registers over
-    mutants         29 of 30 caught (1 others proved equivalent); control 19 of 20 caught (2 set aside)
+    setup/func/SS   0.12176 ns (at least 0), s1_vout_ready to u_output1.skid[39]$_DFFE_PP_/D
+    hold/func/FF    0.006513 ns (at least 0), u_input1.skid[23]$_DFFE_PP_/QN to u_input1.head[22]$_DFFE_PP_/SI
+    port_skew/func/SS/clk 0.0071802 ns (at most 0.0444); 0 of 428 port registers over
+    mutants         29 of 30 caught; control 19 of 20 caught (2 set aside)
     PASS  levels       1 of 1 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
     PASS  lvs          7 of 7 items passed
     PASS  drc          3 of 3 items passed   (209 of the die's 1044 windows)
-    OPEN  power        power.macro_mw: fakeram7_256x256 must be a macro of the layout, with a power above zero
-    OPEN  ir           the same
-    SIGNOFF OPEN cup_pair (not signed off): 26 passed; open: power, ir
+    SIGNOFF PASS cup_pair: 28 passed; not applicable: frozen, antenna, rebuilt, goals, faults, record
 
-The bench ran all eight runs of the trial, both stripes bit-exact against
-the model, with the IT-6 ring test in each and, in the two runs with a core
-reset, a frame on the default configuration after it. Coverage at this level
-was 99.4 % of lines and 98.1 % of branches. The frame on the defaults
-catches the mutant that the first trial let through
-(``u_stripe1.u_reset_core.reset`` stuck at 0 as the condition of the core
-configuration's reset). Two mutants survive, and neither changes an output:
+Power and drop
+--------------
 
-* 4, bit 0 of the constant in the chroma clamp's comparison of
-  ``u_stripe1.u_window`` inverted (``source > 2 - b`` for ``source > 3 - b``).
-  The two differ only where ``source`` already equals ``3 - b``, and the
-  clamp then assigns the value it already holds. A formal equivalence check
-  of the two versions of the module proves them equal, and fails when the
-  assignment is mutated instead. Stripe 1 reaches both clamp cases some
-  4,600 times each in the widths run.
-* 104, ``u_stripe0.u_linebuf.fetch_bank[3]`` stuck at 1. Bank 3 then fetches
-  in every beat, but its held word is visible only while bank 3 owns the
-  word, and each time it takes ownership the beat pair before has already
-  fetched that word. This rests on reading the RTL and on runs of the trial
-  and the block bench with added stalls at the bank boundaries; no proof was
-  made.
+The power check counts each copy with the power of its own sign-off run and
+times the top's own cells on the trial's workload at TT. The SRAM part of
+each copy's figure rests on 3.0 mW for each 256x256 and 0.6 mW for each
+256x32 and on typical-only views, so it is an estimate.
 
-Sign-off did not prove either of them equivalent, so it counts both as
-survivors.
+=======================  ==========  ==============================
+part                     power (mW)  of which
+=======================  ==========  ==============================
+``u_stripe0``            66.22       SRAMs 39.83 (an estimate)
+``u_stripe1``            66.22       SRAMs 39.83 (an estimate)
+top's own cells          1.42        clock 0.55, sequential 0.68,
+                                     combinational 0.19, leakage
+                                     0.005
+total                    133.87
+=======================  ==========  ==============================
+
+The drop is judged at 3% per rail with the bumps of the block's pattern as
+ideal sources (48 points on each rail). The worst node of each rail lies in
+the east margin, in the output slice of ``u_stripe0``, 38 um east of the
+last bump column:
+
+====  =========  ==============================================
+rail  drop       worst node
+====  =========  ==============================================
+VDD   1.83%      12.8 mV at ``u_output0.head[55]``, (285.3, 45.6)
+VSS   1.81%      12.7 mV at ``output242``, (286.8, 39.4)
+====  =========  ==============================================
+
+The analysis takes a copy as a cell with its supply pins, not as the
+block's own grid. The voltage file holds one terminal for each copy and
+rail, at the copy's centre, and the current file shows where the copy's
+current leaves the top's M9 straps: at the nodes where the analysis joins
+each of the copy's M9 pin shapes, that is at the middle of each full-height
+pin and at its two ends. Along a strap over a copy the current does not
+change between those nodes. The largest part enters at the middle row and
+only on the six straps of each rail that carry a bump, for example 9.98 mA
+from the bump 4.1 um south of ``u_stripe0``'s middle row and 1.07 mA from
+the next bump north, on the strap at x = 31.52 um. The rest enters at the
+ends of the pins, where the top's M8 in the margins and the channel joins
+the straps. The table gives the current on the strap segments that end at
+those nodes, summed over the rail's straps, and how many straps carry more
+than a microampere there (integration/scripts/grid_entry.py on the ir
+check's files). At the middle row both segments carry current into the
+node. At an end, a strap between a bump and the M8 also carries current
+past the node, so the end rows overstate what enters there::
+
+    copy       rail      terminal (um) row y (um) current (mA) straps
+    u_stripe0  VDD     (144.92, 89.64)      12.98         9.10     22
+    u_stripe0  VDD     (144.92, 89.64)      89.64        66.28      6
+    u_stripe0  VDD     (144.92, 89.64)     166.30        20.01     22
+    u_stripe1  VDD    (144.92, 262.44)     185.78        15.21     22
+    u_stripe1  VDD    (144.92, 262.44)     262.44        58.67      6
+    u_stripe1  VDD    (144.92, 262.44)     339.10        21.20     22
+    u_stripe0  VSS     (141.32, 89.64)      12.98        27.06      6
+    u_stripe0  VSS     (141.32, 89.64)      89.64        64.07      6
+    u_stripe0  VSS     (141.32, 89.64)     166.30         6.51     22
+    u_stripe1  VSS    (141.32, 262.44)     185.78        26.78      6
+    u_stripe1  VSS    (141.32, 262.44)     262.44        63.39      6
+    u_stripe1  VSS    (141.32, 262.44)     339.10         5.45     22
+
+Each copy draws 94.6 mA from each rail at 0.7 V, of which 66.3 mA of
+``u_stripe0``'s VDD current enters at its middle row. At the copies'
+terminals the analysis reads 9.2 and 8.1 mV (1.31% and 1.16%) on VDD and
+5.6 mV (0.80%) on VSS. Nearly all of it lies on the 4.1 um of strap between
+the nearest bumps and the middle-row nodes, which carry each copy's current
+in six points. In the chip those bumps feed the copy's own grid directly,
+and the copy's own run (1.74% VDD, 1.57% VSS) already holds that path, so
+the two figures do not add. That rests on this reading of the files, not on
+one analysis of both levels.
 
 Not checked here
 ----------------
 
-The trial's drop was not measured (signoff/pending). No own check stands in
-for it: the router's drop analysis takes each copy as one current at its
-centre, which is no model of a block fed through its M9 pins (a trial of it
-read 6.1% at the centre of ``u_stripe0`` and 4.8% in the south margin, where
-the block alone reads 1.74%). The flat timing rests
-on the flow's extraction of each level, not on sign-off's. The grid stage's
-own checks (straps on the copies' pins, nothing over the copies but M9
-straps on pins) have not been seen failing on a bad input.
+No analysis covers both levels at once: the drop inside a copy is its own
+run's, and the trial's analysis joins each copy only at its pin shapes'
+nodes (above). The flat timing rests on the flow's extraction of each
+level, not on sign-off's. The grid stage's own checks (straps on the copies'
+pins, nothing over the copies but M9 straps on pins) have not been seen
+failing on a bad input. Only the default draw of the kit's deck (209 of the
+die's 1,044 windows) was run on this layout.
