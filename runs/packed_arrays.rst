@@ -100,6 +100,10 @@ The full sign-off run on commit 6b2bdd4 with ``--record`` ended::
     PASS  mutants      2 of 2 items passed, 929 s
     SIGNOFF PASS hyannis_cup: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+The same run with ``--release`` on commit 13c6ab4, which adds only the
+records of these runs, ended ``SIGNOFF PASS hyannis_cup: 30 passed`` with
+the same figures.
+
 =============================  ===================================
 figure                         packed_arrays
 =============================  ===================================

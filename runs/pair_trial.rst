@@ -127,6 +127,10 @@ report)::
     PASS  drc          3 of 3 items passed   (209 of the die's 1044 windows)
     SIGNOFF PASS cup_pair: 28 passed; not applicable: frozen, antenna, rebuilt, goals, faults, record
 
+After the block's run with ``--release`` on commit 13c6ab4, the trial's run
+with ``--release`` on the same commit ended ``SIGNOFF PASS cup_pair: 29
+passed`` with the same figures.
+
 Power and drop
 --------------
 
