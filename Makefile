@@ -72,7 +72,7 @@ $(eval $(call flow_stage,9_placed,$(FLOW_RESULTS)/8_scan_stitch.odb,repair_place
 
 # clock tree to final database, timed at the slow and fast corners
 CORNERS_TCL := flow/corners.tcl flow/sram_clock.tcl
-$(eval $(call flow_stage,10_clock_tree,$(FLOW_RESULTS)/9_placed.odb,clock_tree,,$(CORNERS_TCL)))
+$(eval $(call flow_stage,10_clock_tree,$(FLOW_RESULTS)/9_placed.odb,clock_tree,,$(CORNERS_TCL) flow/scan_order.tcl))
 $(eval $(call flow_stage,11_global_route,$(FLOW_RESULTS)/10_clock_tree.odb,global_route,,$(CORNERS_TCL)))
 $(eval $(call flow_stage,12_detailed_route,$(FLOW_RESULTS)/11_global_route.odb,detailed_route,,$(CORNERS_TCL)))
 $(eval $(call flow_stage,13_fill,$(FLOW_RESULTS)/12_detailed_route.odb,fill,,$(CORNERS_TCL)))

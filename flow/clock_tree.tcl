@@ -255,6 +255,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+source $flow_dir/scan_order.tcl
+
 # post-tree repair
 # Every gate clone loads scan_en, which is held by case analysis and would otherwise keep all its loads.
 repair_design {*}[tool_options repair_design_options]

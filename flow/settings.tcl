@@ -124,6 +124,10 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 # their gate within this distance in um.
 set small_leaf_size 3
 set small_leaf_distance 20.0
+# The scan chains are stitched again along the tree. A link between two leaf cells of one tree buffer takes
+# no hold buffer unless its capture leaf is clocked more than about 1 ps later at FF, so branches within this
+# many ps of the latest one are taken in the order of their distance.
+set scan_order_tolerance 1.0
 set clock_trunk_layers M6-M7
 
 # post-tree repair
