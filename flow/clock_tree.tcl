@@ -191,6 +191,11 @@ puts "clock tree: $joined small gate clones in front of the SRAMs joined to full
 global_connect
 detailed_placement
 
+# The leaf cells are slowed with the tree's clocks propagated, before the SRAM branches are hung.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+slow_interface_leaves
+
 # Each SRAM clock pin hangs on its own buffer from the tree node a fixed number of levels above the leaf
 # cells of the registers that drive it, which gives the lead without delaying the registers. The buffer is
 # sized after global routing.

@@ -124,6 +124,12 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 # their gate within this distance in um.
 set small_leaf_size 3
 set small_leaf_distance 20.0
+# Interface leaf cells step through these lists, fastest first, while their earliest sink lies more than the
+# gap before the latest register, in ps at the slow corner.
+set leaf_slow_gates {ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL}
+set leaf_slow_buffers {BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set leaf_slow_passes 4
+set leaf_slow_gap 6.0
 # The scan chains are stitched again along the tree. A link between two leaf cells of one tree buffer takes
 # no hold buffer unless its capture leaf is clocked more than about 1 ps later at FF, so branches within this
 # many ps of the latest one are taken in the order of their distance.
@@ -140,8 +146,8 @@ set route_layer_adjustment 0.25
 # fast corner and the skew at the slow one inside their limits in ps, each less its margin.
 set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
     BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set sram_lead_limit 25
-set clock_skew_limit 80
+set sram_lead_limit 28
+set clock_skew_limit 75
 set sram_clock_margin 2
 set route_iterations 64
 

@@ -99,3 +99,94 @@ proc size_sram_clocks {} {
     read_sdc $::sdc_file
     estimate_parasitics -global_routing
 }
+
+proc leaf_cell {register} {
+    foreach iterm [[[$register findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "clock tree: [$register getName] has no clock driver"
+}
+
+proc leaf_sinks {leaf} {
+    set output [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "GCLK" : "Y"}]]
+    lmap iterm [[$output getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}
+    }
+}
+
+proc latest_register {} {
+    set latest 0.0
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        if {![string match */clk [get_full_name $pin]]} {
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+    }
+    return $latest
+}
+
+# The leaf cells of the SRAMs' interface registers are slowed towards the latest register, one step of their
+# list a pass, so that each SRAM's lead at the fast corner costs as little skew at the slow one as it can. A
+# leaf stops once its earliest sink lies within the gap before the latest register of the plain tree, or when
+# the next step would take its latest sink past that register. The steps of the lists are a few ps each,
+# far finer than a buffer in front of the leaf.
+proc slow_interface_leaves {} {
+    set block [ord::get_db_block]
+    set leaves [dict create]
+    foreach sram [$block getInsts] {
+        if {[[$sram getMaster] isBlock]} {
+            foreach register [driving_registers $sram] {
+                set leaf [leaf_cell $register]
+                dict set leaves [$leaf getName] $leaf
+            }
+        }
+    }
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    estimate_parasitics -placement
+    set latest [latest_register]
+    set settled [dict create]
+    for {set pass 0} {$pass < $::leaf_slow_passes} {incr pass} {
+        set trials [dict create]
+        foreach {name leaf} $leaves {
+            if {[dict exists $settled $name]} {
+                continue
+            }
+            set master [[$leaf getMaster] getName]
+            set list [expr {[string match ICG* $master] ? $::leaf_slow_gates : $::leaf_slow_buffers}]
+            set index [lsearch -exact $list $master]
+            set times [lmap pin [leaf_sinks $leaf] {get_property $pin arrival_max_rise}]
+            set earliest [tcl::mathfunc::min {*}$times]
+            if {$index < 0 || $index + 1 >= [llength $list] || $earliest >= $latest - $::leaf_slow_gap} {
+                dict set settled $name 1
+                continue
+            }
+            dict set trials $name [list $earliest $master]
+            $leaf swapMaster [[ord::get_db] findMaster [lindex $list $index+1]]
+        }
+        estimate_parasitics -placement
+
+        # A step that made a leaf earlier, as a smaller gate can on a light load, or took it past the latest
+        # register is undone, and the leaf stays as it was.
+        set kept 0
+        foreach {name trial} $trials {
+            lassign $trial before master
+            set leaf [dict get $leaves $name]
+            set times [lmap pin [leaf_sinks $leaf] {get_property $pin arrival_max_rise}]
+            if {[tcl::mathfunc::min {*}$times] <= $before || [tcl::mathfunc::max {*}$times] > $latest} {
+                $leaf swapMaster [[ord::get_db] findMaster $master]
+                dict set settled $name 1
+            } else {
+                incr kept
+            }
+        }
+        estimate_parasitics -placement
+        puts [format "clock tree: pass %d, %d of %d interface leaves slowed, latest register %.1f ps at the slow corner (%.1f before)" \
+            $pass $kept [dict size $trials] [latest_register] $latest]
+        if {!$kept} {
+            break
+        }
+    }
+    read_sdc $::sdc_file
+}
