@@ -44,6 +44,15 @@ proc clock_arrival {pin corner} {
     error "sram clock: no rising clk arrival at [get_full_name $pin]"
 }
 
+# Another master can move the buffer's output pin out of the route's first gcell, and a net whose pins have left
+# their global route is timed on the stale route, up to 18 ps late at FF on a BUFx3. The incremental session is
+# closed and opened again, which routes that net anew before it is timed.
+proc reroute_moved_pins {} {
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+}
+
 # Each SRAM's clock buffer is swapped through the list, and the one that leaves the most margin to both the
 # lead limit at the fast corner and the skew limit at the slow one stays. The tree is judged by its own
 # delays, so the derates are off while it is sized and the constraints are read again after.
@@ -80,7 +89,7 @@ proc size_sram_clocks {} {
         set best {}
         foreach master $::sram_clock_buffers {
             $buffer swapMaster [[ord::get_db] findMaster $master]
-            estimate_parasitics -global_routing
+            reroute_moved_pins
             set lead [expr {$earliest - [clock_arrival $clock_pin fast]}]
             set skew [expr {$latest - [clock_arrival $clock_pin slow]}]
             set margin [expr {min($lead - $::sram_lead_limit, $::clock_skew_limit - $skew)}]
@@ -90,6 +99,7 @@ proc size_sram_clocks {} {
         }
         lassign $best margin master lead skew
         $buffer swapMaster [[ord::get_db] findMaster $master]
+        reroute_moved_pins
         puts [format "sram clock: %s through %s, lead %.1f ps at the fast corner, skew %.1f ps at the slow one" \
             [$sram getName] $master $lead $skew]
         if {$margin < $::sram_clock_margin} {
