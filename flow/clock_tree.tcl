@@ -266,7 +266,7 @@ source $flow_dir/scan_order.tcl
 # Every gate clone loads scan_en, which is held by case analysis and would otherwise keep all its loads.
 repair_design {*}[tool_options repair_design_options]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 
 detailed_placement
 check_placement

@@ -45,6 +45,17 @@ proc save_stage {name} {
     write_def $::results_dir/$name.def
 }
 
+# Hold repair alone may use the hold cells, and it judges their slew at FF only. A hold cell that takes both SRAM
+# pins of a shared address net misses the slew limit at SS, so repair_design resizes it, and a second pass with
+# plain buffers makes up the delay lost there.
+proc repair_hold {} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $::hold_margin
+    set_dont_use $::hold_cells
+    repair_design
+    repair_timing -hold -hold_margin $::hold_margin
+}
+
 # options that only the router takes, empty in plain OpenROAD
 proc tool_options {name} {
     if {[llength [info commands $name]]} {

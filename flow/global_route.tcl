@@ -17,7 +17,7 @@ size_sram_clocks
 # repair on routed estimates
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental
 check_placement

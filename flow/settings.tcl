@@ -139,6 +139,11 @@ set clock_trunk_layers M6-M7
 # post-tree repair
 set setup_margin 5
 set hold_margin 10
+# Hold repair alone may use the LVT hold cells, which give 15 to 36 ps at FF and drive at most 23 fF, where a
+# BUFx2 gives 14 ps. Every other step keeps them barred, because port buffering and rebuffering otherwise take HB1
+# as the smallest buffer. The SLVT ones stay barred, because they give 12 to 15 % less delay than the LVT ones
+# for the same area, leak more and count against the SLVT share of the cell check.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
 set route_layer_adjustment 0.25

@@ -8,8 +8,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 
+# Hold repair names its own buffers hold*, and it can also resize a port buffer to a hold cell.
 proc hold_buffer {inst} {
-    string match hold* [$inst getName]
+    expr {[string match hold* [$inst getName]] || [string match HB* [[$inst getMaster] getName]]}
 }
 
 # Each chain of hold buffers is counted under the pin at its end: the scan input of a flop, its data or
@@ -31,6 +32,7 @@ proc sink_class {iterm} {
 }
 
 set counts [dict create]
+set class_chains [dict create]
 set chains 0
 foreach inst [$block getInsts] {
     if {![hold_buffer $inst]} {
@@ -73,9 +75,10 @@ foreach inst [$block getInsts] {
     }
     set class [expr {[llength [lsort -unique $classes]] == 1 ? [lindex $classes 0] : "several sinks"}]
     dict incr counts $class $length
+    dict incr class_chains $class
 }
 set total [tcl::mathop::+ {*}[dict values $counts]]
 puts [format "hold buffers: %d in %d chains" $total $chains]
 foreach {class count} [lsort -integer -decreasing -stride 2 -index 1 $counts] {
-    puts [format "  %-24s %6d" $class $count]
+    puts [format "  %-24s %6d in %5d chains" $class $count [dict get $class_chains $class]]
 }
