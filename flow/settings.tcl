@@ -138,6 +138,12 @@ set clock_trunk_layers M6-M7
 
 # post-tree repair
 set setup_margin 5
+# From global route to the extracted layout the hold slack at FF of the register ends under 30 ps moves by
+# -0.1 ps on average, and falls by at most 3.9 ps at those the repair leaves within 5 ps of the margin. The
+# estimates give long nets more capacitance than extraction finds, so the loss grows with wire delay, and the
+# ends behind the scan and video input ports, whose buffers drive long nets to the first flops, lose up to 13 ps.
+# The margin stays at 10 ps for them, and with 8 ps and no padding of narrow ends the extracted hold fell to
+# -2.5 ps.
 set hold_margin 10
 # Hold repair alone may use the LVT hold cells, which give 15 to 36 ps at FF and drive at most 23 fF, where a
 # BUFx2 gives 14 ps. Every other step keeps them barred, because port buffering and rebuffering otherwise take HB1
