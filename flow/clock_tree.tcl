@@ -128,8 +128,9 @@ proc clock_parent {net} {
 
 # A gate clone with only a few sinks is clocked 15 to 20 ps before a full one, which the tree builder does
 # not see behind the clone's input. Where such a clone clocks registers in front of an SRAM, it sets the
-# SRAM's lead, so its sinks join the nearest clone of the same gate that has room, and the empty clone is
-# removed. Clones of one gate share their enable and test enable, so the registers keep their clock.
+# SRAM's lead, so its sinks join the nearest clone of the same gate that has room for them within the cluster
+# size and as many sinks again as a small clone holds, and the empty clone is removed. Clones of one gate
+# share their enable and test enable, so the registers keep their clock.
 proc sink_count {gate} {
     llength [clock_loads [[$gate findITerm GCLK] getNet]]
 }
@@ -164,7 +165,7 @@ foreach gate [dict values $small_gates] {
             continue
         }
         set count [sink_count $other]
-        if {$count <= $small_leaf_size || $count + [llength $loads] > $clock_cluster_size} {
+        if {$count <= $small_leaf_size || $count + [llength $loads] > $clock_cluster_size + $small_leaf_size} {
             continue
         }
         lassign [$other getLocation] other_x other_y
@@ -191,10 +192,10 @@ puts "clock tree: $joined small gate clones in front of the SRAMs joined to full
 global_connect
 detailed_placement
 
-# The leaf cells are slowed with the tree's clocks propagated, before the SRAM branches are hung.
+# The leaf cells are resized with the tree's clocks propagated, before the SRAM branches are hung.
 set ::clock_tree_built 1
 read_sdc $sdc_file
-slow_interface_leaves
+resize_interface_leaves
 
 # Each SRAM clock pin hangs on its own buffer from the tree node a fixed number of levels above the leaf
 # cells of the registers that drive it, which gives the lead without delaying the registers. The buffer is

@@ -123,13 +123,12 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 # Gate clones with this many sinks or fewer that clock an SRAM's interface registers join a full clone of
 # their gate within this distance in um.
 set small_leaf_size 3
-set small_leaf_distance 20.0
-# Interface leaf cells step through these lists, fastest first, while their earliest sink lies more than the
-# gap before the latest register, in ps at the slow corner.
-set leaf_slow_gates {ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL}
-set leaf_slow_buffers {BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
-set leaf_slow_passes 4
-set leaf_slow_gap 6.0
+set small_leaf_distance 30.0
+# Each leaf cell of the SRAMs' interface registers takes the size of its list that brings its earliest sink
+# nearest this gap before the latest register, in ps at the slow corner.
+set leaf_resize_gates {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+set leaf_resize_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set leaf_resize_gap 3.0
 # The scan chains are stitched again along the tree. A link between two leaf cells of one tree buffer takes
 # no hold buffer unless its capture leaf is clocked more than about 1 ps later at FF, so branches within this
 # many ps of the latest one are taken in the order of their distance.
@@ -153,12 +152,17 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 
 # routing
 set route_layer_adjustment 0.25
-# After global routing each SRAM's clock buffer is the one of this list that best keeps both the lead at the
-# fast corner and the skew at the slow one inside their limits in ps, each less its margin.
+# After global routing each SRAM's clock buffer is the one of this list that leaves the most margin to both
+# targets, the lead at the fast corner and the skew at the slow one, in ps. The aim is 28 ps of lead and 75 ps
+# of skew on the extracted layout. The routing estimates put the skew 3 to 5 ps above the extracted figure and
+# the leads within 2 ps of it either way, so the targets are 30 and 78 ps.
+# The SLVT sizes fall between the LVT ones, where one LVT step moves the lead by 2 ps and the skew by 4 ps.
 set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set sram_lead_limit 28
-set clock_skew_limit 75
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+    BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}
+set sram_lead_target 30
+set clock_skew_target 78
 set sram_clock_margin 2
 set route_iterations 64
 

@@ -54,7 +54,7 @@ proc reroute_moved_pins {} {
 }
 
 # Each SRAM's clock buffer is swapped through the list, and the one that leaves the most margin to both the
-# lead limit at the fast corner and the skew limit at the slow one stays. The tree is judged by its own
+# lead target at the fast corner and the skew target at the slow one stays. The tree is judged by its own
 # delays, so the derates are off while it is sized and the constraints are read again after.
 proc size_sram_clocks {} {
     set block [ord::get_db_block]
@@ -92,7 +92,7 @@ proc size_sram_clocks {} {
             reroute_moved_pins
             set lead [expr {$earliest - [clock_arrival $clock_pin fast]}]
             set skew [expr {$latest - [clock_arrival $clock_pin slow]}]
-            set margin [expr {min($lead - $::sram_lead_limit, $::clock_skew_limit - $skew)}]
+            set margin [expr {min($lead - $::sram_lead_target, $::clock_skew_target - $skew)}]
             if {![llength $best] || $margin > [lindex $best 0]} {
                 set best [list $margin $master $lead $skew]
             }
@@ -103,7 +103,7 @@ proc size_sram_clocks {} {
         puts [format "sram clock: %s through %s, lead %.1f ps at the fast corner, skew %.1f ps at the slow one" \
             [$sram getName] $master $lead $skew]
         if {$margin < $::sram_clock_margin} {
-            puts [format "sram clock: %s keeps %.1f ps to the nearer limit, less than the margin" [$sram getName] $margin]
+            puts [format "sram clock: %s keeps %.1f ps to the nearer target, less than the margin" [$sram getName] $margin]
         }
     }
     read_sdc $::sdc_file
@@ -136,12 +136,17 @@ proc latest_register {} {
     return $latest
 }
 
-# The leaf cells of the SRAMs' interface registers are slowed towards the latest register, one step of their
-# list a pass, so that each SRAM's lead at the fast corner costs as little skew at the slow one as it can. A
-# leaf stops once its earliest sink lies within the gap before the latest register of the plain tree, or when
-# the next step would take its latest sink past that register. The steps of the lists are a few ps each,
-# far finer than a buffer in front of the leaf.
-proc slow_interface_leaves {} {
+# The leaf cells of the SRAMs' interface registers are resized towards the latest register, so that each
+# SRAM's lead at the fast corner costs as little skew at the slow one as it can. Every candidate size is timed
+# on all such leaves at once, and each leaf takes the size that brings its earliest sink nearest the gap
+# before the latest register of the plain tree without its latest sink passing that register. A gate's delay
+# does not fall with its size on a light load, so the candidates are tried, not stepped through.
+proc leaf_times {leaf} {
+    set times [lmap pin [leaf_sinks $leaf] {get_property $pin arrival_max_rise}]
+    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+proc resize_interface_leaves {} {
     set block [ord::get_db_block]
     set leaves [dict create]
     foreach sram [$block getInsts] {
@@ -156,47 +161,52 @@ proc slow_interface_leaves {} {
     set_timing_derate -late 1.0
     estimate_parasitics -placement
     set latest [latest_register]
-    set settled [dict create]
-    for {set pass 0} {$pass < $::leaf_slow_passes} {incr pass} {
-        set trials [dict create]
-        foreach {name leaf} $leaves {
-            if {[dict exists $settled $name]} {
-                continue
-            }
-            set master [[$leaf getMaster] getName]
-            set list [expr {[string match ICG* $master] ? $::leaf_slow_gates : $::leaf_slow_buffers}]
-            set index [lsearch -exact $list $master]
-            set times [lmap pin [leaf_sinks $leaf] {get_property $pin arrival_max_rise}]
-            set earliest [tcl::mathfunc::min {*}$times]
-            if {$index < 0 || $index + 1 >= [llength $list] || $earliest >= $latest - $::leaf_slow_gap} {
-                dict set settled $name 1
-                continue
-            }
-            dict set trials $name [list $earliest $master]
-            $leaf swapMaster [[ord::get_db] findMaster [lindex $list $index+1]]
-        }
-        estimate_parasitics -placement
+    set target [expr {$latest - $::leaf_resize_gap}]
 
-        # A step that made a leaf earlier, as a smaller gate can on a light load, or took it past the latest
-        # register is undone, and the leaf stays as it was.
-        set kept 0
-        foreach {name trial} $trials {
-            lassign $trial before master
-            set leaf [dict get $leaves $name]
-            set times [lmap pin [leaf_sinks $leaf] {get_property $pin arrival_max_rise}]
-            if {[tcl::mathfunc::min {*}$times] <= $before || [tcl::mathfunc::max {*}$times] > $latest} {
-                $leaf swapMaster [[ord::get_db] findMaster $master]
-                dict set settled $name 1
-            } else {
-                incr kept
+    set original [dict create]
+    set best [dict create]
+    foreach {name leaf} $leaves {
+        set master [[$leaf getMaster] getName]
+        dict set original $name $master
+        lassign [leaf_times $leaf] earliest last
+        dict set best $name [list [expr {abs($target - $earliest)}] $master]
+    }
+    foreach kind {gates buffers} {
+        foreach candidate [set ::leaf_resize_$kind] {
+            set tried 0
+            foreach {name leaf} $leaves {
+                set gate [string match ICG* [dict get $original $name]]
+                if {$gate == ($kind eq "gates")} {
+                    $leaf swapMaster [[ord::get_db] findMaster $candidate]
+                    incr tried
+                }
             }
-        }
-        estimate_parasitics -placement
-        puts [format "clock tree: pass %d, %d of %d interface leaves slowed, latest register %.1f ps at the slow corner (%.1f before)" \
-            $pass $kept [dict size $trials] [latest_register] $latest]
-        if {!$kept} {
-            break
+            if {!$tried} {
+                continue
+            }
+            estimate_parasitics -placement
+            foreach {name leaf} $leaves {
+                if {[[$leaf getMaster] getName] ne $candidate} {
+                    continue
+                }
+                lassign [leaf_times $leaf] earliest last
+                if {$last <= $latest && abs($target - $earliest) < [lindex [dict get $best $name] 0]} {
+                    dict set best $name [list [expr {abs($target - $earliest)}] $candidate]
+                }
+            }
         }
     }
+
+    set resized 0
+    foreach {name leaf} $leaves {
+        set master [lindex [dict get $best $name] 1]
+        $leaf swapMaster [[ord::get_db] findMaster $master]
+        if {$master ne [dict get $original $name]} {
+            incr resized
+        }
+    }
+    estimate_parasitics -placement
+    puts [format "clock tree: %d of %d interface leaves resized, latest register %.1f ps at the slow corner (%.1f before)" \
+        $resized [dict size $leaves] [latest_register] $latest]
     read_sdc $::sdc_file
 }
