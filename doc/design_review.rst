@@ -340,8 +340,8 @@ timing.
      - serious
      - The trial is fed in the block's bump pattern and held to 3% per
        rail.
-     - the trial's drop check (1.83% VDD, 1.81% VSS, run packed_arrays,
-       runs/pair_trial.rst)
+     - the trial's drop check (1.84% VDD, 1.74% VSS, run hold_recovery;
+       1.83% and 1.81%, run packed_arrays; runs/pair_trial.rst)
    * - IT-4
      - A top grid on M8 and M9 cannot join the copies, whose own straps
        fill those layers.

@@ -5,8 +5,8 @@ Hyannis-CUP is delivered as one flat hard block, ``hyannis_cup``, for the
 chip's picture-quality processor, which places two copies, one for each
 vertical stripe. This page gives what the top level needs to place, clock,
 power and time the block. Ports and the programmable fields are in the
-interface specification. Figures are those of the run packed_arrays
-(runs/README.rst) unless a row names another.
+interface specification. Figures are those of the run hold_recovery, the
+database of release 1.1 (runs/README.rst), unless a row names another.
 
 Outline and pins
 ----------------
@@ -15,34 +15,34 @@ The block is 241.812 um wide and 153.36 um tall (37,084.3 um2, 1.58:1), with
 its origin at the southwest corner. It is placed R0. Signal pins lie on the
 die edge, 0.108 um apart within a group.
 
-=========================  ====  =====  ==================================
-pins                       edge  layer  position along the edge (um)
-=========================  ====  =====  ==================================
-``vin_cb[9:0]``            west  M4     y 58.86 to 59.72
-``vin_cr[9:0]``            west  M4     y 59.82 to 60.68
-``vin_eol``                west  M4     y 60.78
-``vin_luma[19:0]``         west  M4     y 60.88 to 62.70
-``vin_ready``              west  M4     y 62.80
-``vin_sof``                west  M4     y 62.89
-``vin_valid``              west  M4     y 62.99
-``vout_eol``               east  M4     y 27.66
-``vout_pixel[59:0]``       east  M4     y 27.76 to 33.42
-``vout_ready``             east  M4     y 33.52
-``vout_sof``               east  M4     y 33.61
-``vout_valid``             east  M4     y 33.71
-``clk``                    south M5     x 2.70
-``rst_n``                  south M5     x 3.80
-``ring_clk``               south M5     x 4.86
-``rst_ring_n``             south M5     x 5.96
-``ring_in``                south M5     x 7.02
-``ring_shift``             south M5     x 8.12
-``ring_commit``            south M5     x 9.18
-``ring_out``               south M5     x 10.28
-``ring_pending``           south M5     x 11.34
-``scan_en``                south M5     x 12.44
-``scan_in[8:0]``           south M5     x 13.50 to 22.14
-``scan_out[8:0]``          south M5     x 23.24 to 31.88
-=========================  ====  =====  ==================================
+=========================  =====  =====  ==================================
+pins                       edge   layer  position along the edge (um)
+=========================  =====  =====  ==================================
+``vin_cb[9:0]``            west   M4     y 58.86 to 59.72
+``vin_cr[9:0]``            west   M4     y 59.82 to 60.68
+``vin_eol``                west   M4     y 60.78
+``vin_luma[19:0]``         west   M4     y 60.88 to 62.70
+``vin_ready``              west   M4     y 62.80
+``vin_sof``                west   M4     y 62.89
+``vin_valid``              west   M4     y 62.99
+``vout_eol``               east   M4     y 27.66
+``vout_pixel[59:0]``       east   M4     y 27.76 to 33.42
+``vout_ready``             east   M4     y 33.52
+``vout_sof``               east   M4     y 33.61
+``vout_valid``             east   M4     y 33.71
+``clk``                    south  M5     x 2.70
+``rst_n``                  south  M5     x 3.80
+``ring_clk``               south  M5     x 4.86
+``rst_ring_n``             south  M5     x 5.96
+``ring_in``                south  M5     x 7.02
+``ring_shift``             south  M5     x 8.12
+``ring_commit``            south  M5     x 9.18
+``ring_out``               south  M5     x 10.28
+``ring_pending``           south  M5     x 11.34
+``scan_en``                south  M5     x 12.44
+``scan_in[8:0]``           south  M5     x 13.50 to 22.14
+``scan_out[8:0]``          south  M5     x 23.24 to 31.88
+=========================  =====  =====  ==================================
 
 Signals of the block use M1 to M7. M8 and M9 carry power only, and the
 abstract obstructs all of M8 and M9 over the block apart from its supply
@@ -68,10 +68,10 @@ VDD    7.76, 50.96, 94.16, 137.36, 180.56, 223.76    29.36, 72.56, 115.76
 VSS    4.16, 47.36, 90.56, 133.76, 176.96, 220.16    36.56, 79.76, 122.96
 =====  ============================================  ==========================
 
-With these points the static drop at the workload's power is 1.74% on VDD
-and 1.57% on VSS, against the specification's 3% per rail. In a hierarchy
+With these points the static drop at the workload's power is 1.73% on VDD
+and 1.56% on VSS, against the specification's 3% per rail. In a hierarchy
 the drops of the levels add, so the chip's grid must leave the block that
-share of the supply. The power at the workload at TT is 66.22 mW, of which
+share of the supply. The power at the workload at TT is 65.82 mW, of which
 39.83 mW are the SRAM macros. Every power figure that rests on the macros is
 an estimate: they have only a typical view, and the analysis adds 3.0 mW
 for each 256x256 and 0.6 mW for each 256x32.
@@ -81,10 +81,10 @@ Clocks and timing
 
 The block is timed with its clock latency propagated from the ``clk`` pin.
 From the extracted layout, without derates, the registers see the clock
-264.6 to 288.3 ps after the pin at SS and 163.8 to 179.2 ps at FF, with a
-mean of 278.1 ps at SS and 175.1 ps at FF (sign-off's clock figures). The
-SRAM clock pins come 215.6 to 228.7 ps after the pin at SS and 128.8 to
-144.1 ps at FF. The Liberty views carry the insertion delay that a top balances
+263.7 to 288.3 ps after the pin at SS and 163.5 to 179.2 ps at FF, with a
+mean of 274.1 ps at SS and 172.6 ps at FF (sign-off's clock figures). The
+SRAM clock pins come 214.4 to 231.8 ps after the pin at SS and 128.2 to
+143.1 ps at FF. The Liberty views carry the insertion delay that a top balances
 to as the ``clk`` pin's ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs. The neighbouring stages of the chip should be clocked at the block's
 mean register arrival, because the block's port budgets count from there.
@@ -115,8 +115,10 @@ Scan
 In scan shift both clocks run at 200 MHz and ``scan_en`` is high. The
 SDFH scan flops have only an inverted output, so a chain inverts its data
 at every stage, and the chain ends with an inverter where it would
-otherwise invert overall. The chains, their order and each flop's polarity
-are written with the layout (``scan_chains.txt``).
+otherwise invert overall. The chains are stitched along the clock tree, so
+a chain's flops lie in the tree's regions rather than in a stripe of the
+block. The chains, their order and each flop's polarity are written with the
+layout (``scan_chains.txt``).
 
 =====  ============  ==============  ======  ==============================
 chain  clock         ports           flops   scan_out against scan_in
@@ -140,18 +142,18 @@ build/hyannis_cup/flow/views. The LEF and the three Liberty files are
 committed under views/ as well, and the sign-off run holds the committed
 files to the ones built again (its check ``rebuilt``).
 
-==========================  ===============================================
-view                        content
-==========================  ===============================================
-``hyannis_cup.gds``         layout, cells and macros merged
-``hyannis_cup.lef``         abstract with pins, obstructions and M9 supplies
-``hyannis_cup_slow.lib``    timing model at SS (0.63 V, 100 C)
-``hyannis_cup_typical.lib`` timing model at TT
-``hyannis_cup_fast.lib``    timing model at FF
-``hyannis_cup.v``           final netlist with scan
-``hyannis_cup.spef``        parasitics of the final layout
-``hyannis_cup.sdc``         the functional-mode constraints
-==========================  ===============================================
+============================  ===============================================
+view                          content
+============================  ===============================================
+``hyannis_cup.gds``           layout, cells and macros merged
+``hyannis_cup.lef``           abstract with pins, obstructions and M9 supplies
+``hyannis_cup_slow.lib``      timing model at SS (0.63 V, 100 C)
+``hyannis_cup_typical.lib``   timing model at TT
+``hyannis_cup_fast.lib``      timing model at FF
+``hyannis_cup.v``             final netlist with scan
+``hyannis_cup.spef``          parasitics of the final layout
+``hyannis_cup.sdc``           the functional-mode constraints
+============================  ===============================================
 
 Each timing model is written in a session with only its own corner loaded,
 because a session with several corners gives the fast view the slow clock
@@ -179,19 +181,18 @@ What the trial showed:
   edges, the pins with them, and the trial reads the committed LEF as it
   stands.
 * The Liberty views time the boundary paths as the flat netlists do: the
-  slack of every path between a slice and a copy agrees within 1.5 ps of
-  setup at SS and 1.0 ps of hold at FF (flat timing with each copy's final
+  slack of every path between a slice and a copy agrees within 2.1 ps of
+  setup at SS and 1.9 ps of hold at FF (flat timing with each copy's final
   netlist and parasitics, one corner a session). An earlier reading of up to
   8.3 ps came from the flat timing itself, which had loaded both corners in
   one session, so the fast corner took the slow libraries' pin
   capacitances.
 * The insertion delay in the views is a range. With the slices balanced to
-  its middle, they are clocked 12.2 to 17.7 ps before the block's mean
-  register arrival at SS and 12.0 to 16.4 ps before it at FF. A chip should
-  balance its neighbouring stages to the block's mean register arrival given
-  above.
-* With each copy counted at its own run's 66.22 mW, the trial draws
-  133.87 mW, and its drop is 1.83% on VDD and 1.81% on VSS, worst in the
+  its middle, they are clocked 4.4 to 9.1 ps after the block's reference
+  register at SS and 2.2 to 9.5 ps before it at FF. A chip should balance
+  its neighbouring stages to the block's mean register arrival given above.
+* With each copy counted at its own run's 65.82 mW, the trial draws
+  132.99 mW, and its drop is 1.84% on VDD and 1.74% on VSS, worst in the
   east margin. Its drop analysis takes each copy's current at the nodes of
   the copy's M9 pin shapes (the middle and the ends of each pin), not
   through the block's own grid, so the drop inside a copy is the block's

@@ -603,7 +603,10 @@ the synchronized request is high and the acknowledge low.
 
 Scan is full. Every flop but the synchronizers' first stages is a scan
 flop, eight chains run on ``clk`` and one on ``ring_clk``, and there is no
-test-mode pin.
+test-mode pin. The chains are stitched along the clock tree once it is
+built: the walk goes from the latest branch to the earliest and joins the
+flops of one leaf cell nearest first, so that almost every link stays
+inside a leaf or runs to an earlier one and needs no hold delay in shift.
 
 Sizing
 ------
@@ -631,9 +634,10 @@ write-back registers in each bank's channel, as the floorplan requires, which
 brought the synthesized block to 37,775 cells and 9,525 flops (5,618 um2 of
 standard cells). The planned size is corrected to about 40,000 standard
 cells as synthesized. The requirements count cells as placed, and placement,
-the clock tree and the repairs add several thousand more (45,156 as placed
-in release 1.0, of which 4,944 are hold buffers), so the block lands near
-the requirements' 50,000 as placed without any cell added to reach it. Nothing
+the clock tree and the repairs add several thousand more (41,830 as placed
+in release 1.1, of which 1,668 are hold buffers, and 45,156 with 4,944 hold
+buffers in release 1.0), so the block lands below the requirements' 50,000
+as placed without any cell added to reach it. Nothing
 is added or removed to reach a size. The floorplan follows from the
 synthesized count (section Floorplan).
 
@@ -712,9 +716,9 @@ They are clocked at least 25 ps before their interface registers at FF
 is built, so the tree balances the registers alone. Each SRAM clock pin then
 hangs on a buffer of its own, driven from the tree node three levels above
 the leaf cells of its interface registers, and that buffer is chosen after
-global routing as the one that keeps both the lead at FF and the skew over
-every sink at SS inside their limits. Delay cells mend the SRAM input pins
-that still miss hold.
+global routing as the one that leaves the most margin to both the lead at
+FF and the skew over every sink at SS. The kit's LVT hold cells mend the
+SRAM input pins that still miss hold.
 
 Clock gates sit at one fixed level of the tree, cloned so that each gate
 drives one leaf cluster. Each free cluster (skid buffers, ``advance``,
@@ -724,11 +728,18 @@ free branches are equal by construction. A clone with one to three sinks is
 clocked 15 to 20 ps before a full one, which the tree does not see behind
 the clone's input, so after the tree every such clone in front of an SRAM
 gives its sinks to the nearest clone of the same gate with room, within
-20 um. The SRAM clock pins are hung after these joins, so that each SRAM's
-branch is found from the leaves that its interface registers end on.
+30 um, which may then hold up to 27 sinks. Each leaf cell of the SRAMs'
+interface registers is then sized (ICGx1 to ICGx5, or BUFx2 to BUFx6f) to
+bring its earliest sink nearest 3 ps before the latest register, because
+every picosecond that those registers come before the latest one is taken
+from the SRAM lead at SS. The SRAM clock pins are hung after this, so that
+each SRAM's branch is found from the leaves that its interface registers end
+on. The SRAM buffers are sized for 28 ps of lead and 75 ps of skew on the
+extracted layout.
 
-The trunk, tree buffers, clone gates and matched buffers are SLVT, and the
-SRAM clock buffers LVT, whose delay grows more from FF to SS. Flops are LVT.
+The trunk, tree buffers, clone gates and matched buffers are SLVT, and each
+SRAM clock buffer is the LVT or SLVT size that the sizing takes. Flops are
+LVT.
 SLVT is used only where a path or the clock needs it, at most 25% of the
 cells.
 

@@ -31,8 +31,10 @@ sram_branches       37,736  GDS         +24.5     0        +8.7        1        
                                         (+28.6)            (+8.1)
 joined_leaves       37,736  GDS         +28.3     0        +8.5        2         0 (0)      20,011
                                         (+33.5)            (+7.0)
-packed_arrays       37,753  GDS         +26.8     0        +6.9        4         0 (0)      19,695
+packed_arrays       37,753  GDS         +26.8     0        +6.9        4         0 (0)      19,805
                                         (+38.9)            (+7.4)
+hold_recovery       37,753  GDS         +33.9     0        +9.9        5         0 (0)      19,524
+                                        (+44.6)            (+10.1)
 ==================  ======  ==========  ========  =======  ==========  ========  =========  ========
 
 The trial placements before any of these runs (trial_n8 and trial_n12) are
@@ -53,18 +55,22 @@ netlist (skew 80.0 ps, SRAM lead 19.7 ps), and the tree builder's skew
 bound at the leaf inputs went from 35 to 15 ps, which gives 72.7 ps of skew,
 26.3 ps of lead and 288.3 ps of insertion delay, and 4,944 hold buffers
 against 7,501. Its full sign-off run with ``--record`` ended SIGNOFF PASS,
-and it is the current database.
+and it is the database of release 1.0. The run hold_recovery stitches the
+scan chains along the tree, lets the hold repair use the kit's hold cells
+and sizes the leaf cells of the SRAMs' interface registers: 1,668 hold
+buffers, 73.9 ps of skew and at least 27.6 ps of SRAM lead. It is the
+database of release 1.1 and the current one.
 
 The cell counts are those of synthesis. The first two runs used the netlist
 before each line-buffer bank got its own registers in its macro channel, and
 output_entries the netlist after the output entries were changed to load only
 on a push. The runs bank_registers, lead_58_55, output_entries,
-grid_and_stacks, joined_leaves and packed_arrays were made through make in the project's
+grid_and_stacks, joined_leaves, packed_arrays and hold_recovery were made through make in the project's
 build folder, plain_tree in that folder one stage at a time, and the others in a scratch
 folder with the same scripts. The clock figures of the earlier runs are in
 the record of the clock tree.
 
-Twelve records go with the table. Trial netlist through placement covers
+Fourteen records go with the table. Trial netlist through placement covers
 trial_n8 and trial_n12, and RTL changes after the first layout gives the
 reasons for the RTL changes. First routed database covers plain_tree
 and its sign-off run. Clock tree structure and SRAM lead covers the runs up to
@@ -72,10 +78,12 @@ output_entries. SRAM stack gap and power grid covers grid_and_stacks, and SRAM c
 branches and insertion delay covers sram_branches and the clock-tree
 attempts before it. Small gate clones joined in front of the SRAMs covers
 joined_leaves and the trials that were not kept. Packed site arrays and a
-tighter tree covers packed_arrays, and the read-port and clock reports of
-packed_arrays hold the two reports that the requirements ask for (those of
-sram_branches and joined_leaves are kept beside them). Integration trial on
+tighter tree covers packed_arrays, and Hold buffers recovered and clock
+margin covers hold_recovery with the power and area of both releases. The
+read-port and clock reports of hold_recovery hold the two reports that the
+requirements ask for (those of sram_branches, joined_leaves and
+packed_arrays are kept beside them). Integration trial on
 the views covers the trial level ``cup_pair``.
 
 .. image:: final_layout.png
-   :alt: routed packed_arrays layout, macros along the north edge
+   :alt: routed hold_recovery layout, macros along the north edge

@@ -2,25 +2,28 @@ Integration trial on the views
 ==============================
 
 The trial level ``cup_pair`` was laid out with two copies of the block, each
-read from the committed LEF and Liberty views of run packed_arrays and from
-its GDS, netlist and parasitics as ``make views`` builds them. Its floorplan,
-grid and clock tree are described in integration/layout.rst. The top holds
-2,081 cells besides fill and taps, 1,359 of them from synthesis and 444 of
-them flops.
+read from the committed LEF and Liberty views of run hold_recovery (release
+1.1) and from its GDS, netlist and parasitics as ``make views`` builds them.
+Its floorplan, grid and clock tree are described in integration/layout.rst.
+The top holds 2,089 cells besides fill and taps, 1,359 of them from
+synthesis and 444 of them flops. The figures below are those of release
+1.1; the trial on the views of release 1.0 (run packed_arrays) is summed up
+at the end.
 
 Stages
 ------
 
 Slacks are the flow's own, setup at SS and hold at FF, on extracted wires at
-the final stage. The first global route left 7 tracks over on 7 gcell
-edges and the last 2, and detailed routing ended without violations.
+the final stage. The first global route left 277 tracks over on 277 gcell
+edges, 276 of them short of tracks, and the router's own rerouting ended
+with none over. Detailed routing ended without violations.
 
 ===============  ==========  =========
 stage            setup (ps)  hold (ps)
 ===============  ==========  =========
-clock tree       +57.5       +6.1
-global route     +100.7      +6.1
-final            +92.9       +6.1
+clock tree       +52.5       +6.5
+global route     +81.8       +7.8
+final            +88.5       +6.2
 ===============  ==========  =========
 
 Faults found on the way
@@ -55,24 +58,25 @@ Clock balance
 
 The slices are balanced to each copy's pin plus the middle of the views'
 insertion range. The flat run measures against the block's own reference
-register instead, and there the slices come 12.2 to 17.7 ps early at SS and
-12.0 to 16.4 ps at FF, because the middle of the range (the SRAM clocks at
-its low end) lies below the block's mean register arrival. Every boundary
-still meets setup and hold (below). From the flat run (``make pair-flat``)::
+register instead, and there the slices come 4.4 to 9.1 ps late at SS and
+2.2 to 9.5 ps early at FF: the views' range (the SRAM clocks at its low end)
+moves with the corner differently from the block's mean register arrival.
+Every boundary still meets setup and hold (below). From the flat run
+(``make pair-flat``)::
 
     corner sink         arrival    offset
-    SS   u_stripe0      367.5            (u_linebuf.u_bank[3].held_chroma[16]$_DFFE_PP_/CLK)
-    SS   u_input0       355.4     -12.2
-    SS   u_output0      351.0     -16.5
-    SS   u_stripe1      368.9            (u_linebuf.u_bank[3].held_chroma[16]$_DFFE_PP_/CLK)
-    SS   u_input1       355.3     -13.7
-    SS   u_output1      351.3     -17.7
-    FF   u_stripe0      239.6            (u_linebuf.u_bank[3].held_chroma[16]$_DFFE_PP_/CLK)
-    FF   u_input0       227.4     -12.2
-    FF   u_output0      227.6     -12.0
-    FF   u_stripe1      241.0            (u_linebuf.u_bank[3].held_chroma[16]$_DFFE_PP_/CLK)
-    FF   u_input1       226.7     -14.4
-    FF   u_output1      224.6     -16.4
+    SS   u_stripe0      374.3            (u_classifier.threshold[10]$_DFFE_PP_/CLK)
+    SS   u_input0       378.7      +4.4
+    SS   u_output0      383.0      +8.7
+    SS   u_stripe1      372.5            (u_classifier.threshold[10]$_DFFE_PP_/CLK)
+    SS   u_input1       381.6      +9.1
+    SS   u_output1      379.5      +7.0
+    FF   u_stripe0      239.3            (u_classifier.threshold[10]$_DFFE_PP_/CLK)
+    FF   u_input0       232.9      -6.5
+    FF   u_output0      237.1      -2.2
+    FF   u_stripe1      243.0            (u_classifier.threshold[10]$_DFFE_PP_/CLK)
+    FF   u_input1       235.8      -7.2
+    FF   u_output1      233.5      -9.5
 
 Flat timing
 -----------
@@ -80,19 +84,19 @@ Flat timing
 ``make pair-flat`` times the trial twice in each mode and corner, once with
 the copies as their Liberty views and once flat, with each copy's final
 netlist and parasitics under its instance. Each session loads one corner
-only, setup is judged at SS and hold at FF. Both modes pass flat: +27.0 ps
-of setup and +6.1 ps of hold in ``func``. Every boundary between a slice and
-a copy agrees within 1.5 ps of setup and 1.0 ps of hold::
+only, setup is judged at SS and hold at FF. Both modes pass flat: +34.4 ps
+of setup and +6.2 ps of hold in ``func``. Every boundary between a slice and
+a copy agrees within 2.1 ps of setup and 1.9 ps of hold::
 
     func boundary              setup SS    Liberty    diff    hold FF    Liberty    diff
-    u_input0 -> u_stripe0         454.4      454.9    -0.5       38.6       37.9    +0.7
-    u_stripe0 -> u_input0         293.7      292.2    +1.5      110.6      111.3    -0.7
-    u_output0 -> u_stripe0        402.7      403.4    -0.7       56.1       55.1    +1.0
-    u_stripe0 -> u_output0        460.2      458.7    +1.5       39.2       40.0    -0.8
-    u_input1 -> u_stripe1         458.0      458.6    -0.6       36.1       35.3    +0.8
-    u_stripe1 -> u_input1         321.3      319.9    +1.4      114.8      115.5    -0.7
-    u_output1 -> u_stripe1        408.1      408.7    -0.6       50.2       49.2    +1.0
-    u_stripe1 -> u_output1        441.8      440.4    +1.4       41.5       42.2    -0.7
+    u_input0 -> u_stripe0         448.0      449.0    -1.0       47.9       46.1    +1.8
+    u_stripe0 -> u_input0         304.0      302.0    +2.0      105.8      107.3    -1.5
+    u_output0 -> u_stripe0        389.2      390.2    -1.0       64.7       62.8    +1.9
+    u_stripe0 -> u_output0        425.6      423.5    +2.1       24.7       26.2    -1.5
+    u_input1 -> u_stripe1         442.7      443.4    -0.7       46.6       45.7    +0.9
+    u_stripe1 -> u_input1         304.8      303.1    +1.7      104.2      105.0    -0.8
+    u_output1 -> u_stripe1        389.8      390.5    -0.7       57.6       56.4    +1.2
+    u_stripe1 -> u_output1        435.1      433.6    +1.5       30.8       31.7    -0.9
 
 The flat worst setup path lies inside a copy, which the Liberty run does not
 time, so the two worst figures differ while every boundary agrees.
@@ -113,12 +117,12 @@ Sign-off
 
 The full run of ``cup_pair`` with ``--record`` followed the block's run
 with ``--record`` (SIGNOFF PASS, 29 checks passed) on the same GDS and RTL,
-and was made on commit 6b2bdd4. It ended SIGNOFF PASS (excerpt of its
+and was made on commit 05ae26f. It ended SIGNOFF PASS (excerpt of its
 report)::
 
-    setup/func/SS   0.12176 ns (at least 0), s1_vout_ready to u_output1.skid[39]$_DFFE_PP_/D
-    hold/func/FF    0.006513 ns (at least 0), u_input1.skid[23]$_DFFE_PP_/QN to u_input1.head[22]$_DFFE_PP_/SI
-    port_skew/func/SS/clk 0.0071802 ns (at most 0.0444); 0 of 428 port registers over
+    setup/func/SS   0.092229 ns (at least 0), scan_in[16] to u_stripe1/scan_in[7]
+    hold/func/FF    0.005899 ns (at least 0), u_output1.skid[25]$_DFFE_PP_/QN to u_output1.head[27]$_DFFE_PP_/SI
+    port_skew/func/SS/clk 0.0059622 ns (at most 0.0444); 0 of 428 port registers over
     mutants         29 of 30 caught; control 19 of 20 caught (2 set aside)
     PASS  levels       1 of 1 items passed
     PASS  power        4 of 4 items passed
@@ -127,9 +131,30 @@ report)::
     PASS  drc          3 of 3 items passed   (209 of the die's 1044 windows)
     SIGNOFF PASS cup_pair: 28 passed; not applicable: frozen, antenna, rebuilt, goals, faults, record
 
-After the block's run with ``--release`` on commit 13c6ab4, the trial's run
-with ``--release`` on the same commit ended ``SIGNOFF PASS cup_pair: 29
-passed`` with the same figures.
+The bench ran all eight runs of the trial, both stripes bit-exact against
+the model, with the IT-6 ring test in each and, in the two runs with a core
+reset, a frame on the default configuration after it. Coverage at this level
+was 99.4 % of lines and 98.1 % of branches. The frame on the defaults
+catches the mutant that the first trial let through
+(``u_stripe1.u_reset_core.reset`` stuck at 0 as the condition of the core
+configuration's reset). Two mutants survive, and neither changes an output:
+
+* 4, bit 0 of the constant in the chroma clamp's comparison of
+  ``u_stripe1.u_window`` inverted (``source > 2 - b`` for ``source > 3 - b``).
+  The two differ only where ``source`` already equals ``3 - b``, and the
+  clamp then assigns the value it already holds. A formal equivalence check
+  of the two versions of the module proves them equal, and fails when the
+  assignment is mutated instead. Stripe 1 reaches both clamp cases some
+  4,600 times each in the widths run.
+* 104, ``u_stripe0.u_linebuf.fetch_bank[3]`` stuck at 1. Bank 3 then fetches
+  in every beat, but its held word is visible only while bank 3 owns the
+  word, and each time it takes ownership the beat pair before has already
+  fetched that word. This rests on reading the RTL and on runs of the trial
+  and the block bench with added stalls at the bank boundaries; no proof was
+  made.
+
+Sign-off did not prove either of them equivalent, so it counts both as
+survivors.
 
 Power and drop
 --------------
@@ -142,24 +167,24 @@ each copy's figure rests on 3.0 mW for each 256x256 and 0.6 mW for each
 =======================  ==========  ==============================
 part                     power (mW)  of which
 =======================  ==========  ==============================
-``u_stripe0``            66.22       SRAMs 39.83 (an estimate)
-``u_stripe1``            66.22       SRAMs 39.83 (an estimate)
-top's own cells          1.42        clock 0.55, sequential 0.68,
+``u_stripe0``            65.82       SRAMs 39.83 (an estimate)
+``u_stripe1``            65.82       SRAMs 39.83 (an estimate)
+top's own cells          1.36        clock 0.49, sequential 0.68,
                                      combinational 0.19, leakage
-                                     0.005
-total                    133.87
+                                     0.004
+total                    132.99
 =======================  ==========  ==============================
 
 The drop is judged at 3% per rail with the bumps of the block's pattern as
 ideal sources (48 points on each rail). The worst node of each rail lies in
-the east margin, in the output slice of ``u_stripe0``, 38 um east of the
-last bump column:
+the east margin, by the output slice of ``u_stripe0``, 28 to 38 um east of
+the last bump column:
 
 ====  =========  ==============================================
 rail  drop       worst node
 ====  =========  ==============================================
-VDD   1.83%      12.8 mV at ``u_output0.head[55]``, (285.3, 45.6)
-VSS   1.81%      12.7 mV at ``output242``, (286.8, 39.4)
+VDD   1.84%      12.9 mV at ``clkbuf_leaf_20_clk``, (275.1, 45.1)
+VSS   1.74%      12.2 mV at ``u_output0.head[4]``, (285.8, 41.0)
 ====  =========  ==============================================
 
 The analysis takes a copy as a cell with its supply pins, not as the
@@ -169,40 +194,54 @@ current leaves the top's M9 straps: at the nodes where the analysis joins
 each of the copy's M9 pin shapes, that is at the middle of each full-height
 pin and at its two ends. Along a strap over a copy the current does not
 change between those nodes. The largest part enters at the middle row and
-only on the six straps of each rail that carry a bump, for example 9.98 mA
-from the bump 4.1 um south of ``u_stripe0``'s middle row and 1.07 mA from
-the next bump north, on the strap at x = 31.52 um. The rest enters at the
-ends of the pins, where the top's M8 in the margins and the channel joins
-the straps. The table gives the current on the strap segments that end at
-those nodes, summed over the rail's straps, and how many straps carry more
-than a microampere there (integration/scripts/grid_entry.py on the ir
-check's files). At the middle row both segments carry current into the
-node. At an end, a strap between a bump and the M8 also carries current
+only on the six straps of each rail that carry a bump, for example about
+10 mA from the bump 4.1 um south of ``u_stripe0``'s middle row and 1 mA
+from the next bump north, on the strap at x = 31.52 um. The rest enters at
+the ends of the pins, where the top's M8 in the margins and the channel
+joins the straps. The table gives the current on the strap segments that
+end at those nodes, summed over the rail's straps, and how many straps
+carry more than a microampere there (integration/scripts/grid_entry.py on
+the ir check's files). At the middle row both segments carry current into
+the node. At an end, a strap between a bump and the M8 also carries current
 past the node, so the end rows overstate what enters there::
 
     copy       rail      terminal (um) row y (um) current (mA) straps
-    u_stripe0  VDD     (144.92, 89.64)      12.98         9.10     22
-    u_stripe0  VDD     (144.92, 89.64)      89.64        66.28      6
-    u_stripe0  VDD     (144.92, 89.64)     166.30        20.01     22
-    u_stripe1  VDD    (144.92, 262.44)     185.78        15.21     22
-    u_stripe1  VDD    (144.92, 262.44)     262.44        58.67      6
-    u_stripe1  VDD    (144.92, 262.44)     339.10        21.20     22
-    u_stripe0  VSS     (141.32, 89.64)      12.98        27.06      6
-    u_stripe0  VSS     (141.32, 89.64)      89.64        64.07      6
-    u_stripe0  VSS     (141.32, 89.64)     166.30         6.51     22
-    u_stripe1  VSS    (141.32, 262.44)     185.78        26.78      6
-    u_stripe1  VSS    (141.32, 262.44)     262.44        63.39      6
-    u_stripe1  VSS    (141.32, 262.44)     339.10         5.45     22
+    u_stripe0  VDD     (144.92, 89.64)      12.98         9.04     22
+    u_stripe0  VDD     (144.92, 89.64)      89.64        65.85      6
+    u_stripe0  VDD     (144.92, 89.64)     166.30        19.91     22
+    u_stripe1  VDD    (144.92, 262.44)     185.78        15.13     22
+    u_stripe1  VDD    (144.92, 262.44)     262.44        58.28      6
+    u_stripe1  VDD    (144.92, 262.44)     339.10        21.08     22
+    u_stripe0  VSS     (141.32, 89.64)      12.98        26.89      6
+    u_stripe0  VSS     (141.32, 89.64)      89.64        63.63      6
+    u_stripe0  VSS     (141.32, 89.64)     166.30         6.41     22
+    u_stripe1  VSS    (141.32, 262.44)     185.78        26.61      6
+    u_stripe1  VSS    (141.32, 262.44)     262.44        62.98      6
+    u_stripe1  VSS    (141.32, 262.44)     339.10         5.39     22
 
-Each copy draws 94.6 mA from each rail at 0.7 V, of which 66.3 mA of
+Each copy draws 94.0 mA from each rail at 0.7 V, of which 65.9 mA of
 ``u_stripe0``'s VDD current enters at its middle row. At the copies'
-terminals the analysis reads 9.2 and 8.1 mV (1.31% and 1.16%) on VDD and
-5.6 mV (0.80%) on VSS. Nearly all of it lies on the 4.1 um of strap between
-the nearest bumps and the middle-row nodes, which carry each copy's current
-in six points. In the chip those bumps feed the copy's own grid directly,
-and the copy's own run (1.74% VDD, 1.57% VSS) already holds that path, so
-the two figures do not add. That rests on this reading of the files, not on
-one analysis of both levels.
+terminals the analysis reads 9.1 and 8.1 mV (1.30% and 1.15%) on VDD and
+5.6 and 5.5 mV (0.80% and 0.79%) on VSS. Nearly all of it lies on the 4.1 um
+of strap between the nearest bumps and the middle-row nodes, which carry
+each copy's current in six points. In the chip those bumps feed the copy's
+own grid directly, and the copy's own run (1.73% VDD, 1.56% VSS) already
+holds that path, so the two figures do not add. That rests on this reading
+of the files, not on one analysis of both levels.
+
+Release 1.0
+-----------
+
+On the views of release 1.0 (run packed_arrays) the trial's full runs
+with ``--record`` on commit 6b2bdd4 and with ``--release`` on commit
+13c6ab4 ended SIGNOFF PASS (28 and 29 checks passed): setup +121.8 ps at
+SS, hold +6.5 ps at FF, 133.87 mW with each copy at 66.22 mW and 1.42 mW in
+the top's own cells, a drop of 1.83% on VDD and 1.81% on VSS, worst at
+``u_output0.head[55]`` and ``output242`` in the east margin, and the same
+picture of where the copies' current enters. Flat timing passed with
++27.0 ps of setup and +6.1 ps of hold in ``func``, every boundary within
+1.5 ps of setup and 1.0 ps of hold of the Liberty views, and the slices
+12.2 to 17.7 ps before the block's reference register at SS.
 
 Not checked here
 ----------------
