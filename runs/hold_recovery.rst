@@ -219,6 +219,10 @@ The full sign-off run on commit 05ae26f with ``--record`` ended::
     PASS  ir           2 of 2 items passed
     SIGNOFF PASS hyannis_cup: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+The same run with ``--release`` on commit bc92859, which adds only the
+records of these runs, ended ``SIGNOFF PASS hyannis_cup: 30 passed`` with
+the same figures.
+
 The project's own checks passed on the same database (``make own-checks``):
 scan shift through all nine chains in their new order, the four-state run,
 the clock check above, SLVT 8.63% of 41,830 cells, starting utilization

@@ -131,6 +131,10 @@ report)::
     PASS  drc          3 of 3 items passed   (209 of the die's 1044 windows)
     SIGNOFF PASS cup_pair: 28 passed; not applicable: frozen, antenna, rebuilt, goals, faults, record
 
+After the block's run with ``--release`` on commit bc92859, the trial's run
+with ``--release`` on the same commit ended ``SIGNOFF PASS cup_pair: 29
+passed`` with the same figures.
+
 The bench ran all eight runs of the trial, both stripes bit-exact against
 the model, with the IT-6 ring test in each and, in the two runs with a core
 reset, a frame on the default configuration after it. Coverage at this level
