@@ -229,8 +229,10 @@ the clock check above, SLVT 8.63% of 41,830 cells, starting utilization
 54.16%, and all eight read ports closed, setup +105.8 to +160.4 ps at SS and
 hold at least +33.9 ps at FF (runs/hold_recovery_reports.rst). The global
 route ended with 5 tracks over on 5 edges of the adjusted capacity and none
-over the real track count, and the router left no DRC marker. Only the
-default draw of the kit's deck was run on this layout.
+over the real track count, and the router left no DRC marker. Two more
+draws of the kit's deck (``signoff run --only drc --seed 2`` and ``--seed
+3``) found no marker outside the stock rules, and the three draws together
+checked 160 of the die's 400 windows.
 
 Not checked
 -----------
