@@ -67,7 +67,8 @@ $(eval $(call flow_stage,4_pins,$(FLOW_RESULTS)/3_macros.odb,pins))
 $(eval $(call flow_stage,5_taps,$(FLOW_RESULTS)/4_pins.odb,taps))
 $(eval $(call flow_stage,6_power_grid,$(FLOW_RESULTS)/5_taps.odb,power_grid))
 $(eval $(call flow_stage,7_global_place,$(FLOW_RESULTS)/6_power_grid.odb,global_place))
-$(eval $(call flow_stage,8_scan_stitch,$(FLOW_RESULTS)/7_global_place.odb,scan_stitch))
+$(eval $(call flow_stage,7_spares,$(FLOW_RESULTS)/7_global_place.odb,spares,,flow/sram_clock.tcl))
+$(eval $(call flow_stage,8_scan_stitch,$(FLOW_RESULTS)/7_spares.odb,scan_stitch))
 $(eval $(call flow_stage,9_placed,$(FLOW_RESULTS)/8_scan_stitch.odb,repair_place,$(FLOW_RESULTS)/9_placed.v))
 
 # clock tree to final database, timed at the slow and fast corners
@@ -180,7 +181,7 @@ clean:
 # the project's own checks, for what the sign-off command does not measure
 include $(TOOLS_DIR)/simulate.mk
 
-.PHONY: own-checks own-checks-selftest scan-shift xcheck clock-check cell-check read-port-check read-port-report
+.PHONY: own-checks own-checks-selftest scan-shift xcheck clock-check cell-check spare-check read-port-check read-port-report
 
 CHECK_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
@@ -194,7 +195,7 @@ CHECK_MODES := func shift
 CHECK_CORNERS := SS TT FF
 CELL_MODELS = $(CHECK_DIR)/cell_models.v
 MACRO_MODEL_FILES := $(shell python3 -c 'import json; print(" ".join(f for m in json.load(open("design.json"))["macros"] for f in m["model"]))')
-OWN_CHECKS := scan-shift xcheck clock-check cell-check read-port-check read-port-report clock-report
+OWN_CHECKS := scan-shift xcheck clock-check cell-check spare-check read-port-check read-port-report clock-report
 
 # $(call check_layout,SCRIPT,MODE,CORNER,OUT)
 check_layout = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK_SDC) CHECK_TREE=$(CHECK_TREE) \
@@ -236,6 +237,13 @@ cell-check: $(CHECK_DEF) scripts/check_cells.tcl
 	CHECK_DEF=$(CHECK_DEF) CHECK_REPORT=$(CHECK_DIR)/cells.txt openroad -exit -no_splash -threads $(CHECK_THREADS) \
 	    scripts/check_cells.tcl > $(CHECK_DIR)/cells.log 2>&1 || { tail -5 $(CHECK_DIR)/cells.log; false; }
 	cat $(CHECK_DIR)/cells.txt
+
+# spare gates and flops within one cluster pitch of every unit
+SPARE_PITCH := $(shell sed -n 's/^set spare_pitch //p' flow/settings.tcl)
+
+spare-check: $(CHECK_DEF) scripts/spare_reach.py
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/spare_reach.py $(CHECK_DEF) $(SPARE_PITCH) | tee $(CHECK_DIR)/spares.txt
 
 read-port-check: $(CHECK_DEF) $(CHECK_SPEF) scripts/check_read_ports.tcl scripts/open_layout.tcl
 	@mkdir -p $(CHECK_DIR)
@@ -293,6 +301,10 @@ own-checks-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_DEF) $(PLACE_DEF) sc
 	if $(MAKE) --no-print-directory cell-check CHECK_DEF=$(SELFTEST_DIR)/all_slvt.def \
 	    CHECK_DIR=$(SELFTEST_DIR) > $(SELFTEST_DIR)/cells.log 2>&1; then echo "cell check passed an SLVT layout"; false; fi
 	grep -m1 'FAIL SLVT share' $(SELFTEST_DIR)/cells.txt
+	python3 scripts/bad_inputs.py sparse-spares $(CHECK_DEF) $(SELFTEST_DIR)/sparse_spares.def
+	if $(MAKE) --no-print-directory spare-check CHECK_DEF=$(SELFTEST_DIR)/sparse_spares.def \
+	    CHECK_DIR=$(SELFTEST_DIR) > $(SELFTEST_DIR)/spares.log 2>&1; then echo "spare check passed a layout without western spares"; false; fi
+	grep -m1 '^classifier .*FAIL' $(SELFTEST_DIR)/spares.txt
 	python3 scripts/bad_inputs.py short-period $(FUNC_SDC) $(SELFTEST_DIR)/func.sdc
 	cp constraints/common.sdc $(SELFTEST_DIR)/
 	if $(MAKE) --no-print-directory read-port-check CHECK_SDC=$(SELFTEST_DIR)/func.sdc \

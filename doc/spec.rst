@@ -743,6 +743,85 @@ LVT.
 SLVT is used only where a path or the clock needs it, at most 25% of the
 cells.
 
+Spare cells
+-----------
+
+Once the base layers of a release are fixed, a functional fix can only be
+made in the metal and via layers. The block therefore carries spare cells in
+its base layers from release 1.2 on. They stand in clusters on a square grid
+of 22 um over the standard-cell rows, with a second grid offset by half a
+pitch over the lanes and the output stage, where most of the arithmetic is.
+A point is used only where the cluster's rows are at least 3 um clear of
+every macro and its halo, so the bank channels take one column of clusters
+each. Every cell of the logic then has a full cluster within about one
+pitch.
+
+A cluster holds one tie cell and the cells that small fixes use, all LVT:
+
+======================  =====  =============================================
+cell                    count  use
+======================  =====  =============================================
+INVx1                   2      inverters, inverter pairs, select inversion
+INVx3, BUFx2, BUFx4     1 each a second drive, and buffers for longer nets
+NAND2x1                 2      the commonest gate of a patch
+NOR2x1, AND2x2, OR2x2   1 each two-input functions of either polarity
+AOI21x1, OAI21x1        1 each and-or and or-and terms
+AO22x1                  2      a 2:1 select with an inverter (the kit has no
+                               2:1 mux), and a hold select in front of a flop
+OA22x2                  1      or-and terms of four inputs
+XOR2x1, XNOR2x1         1 each comparators, parity and adders
+SDFHx1                  2      flops of the chains' own kind
+TIELOx1                 1      holds every input of the cluster's spares low
+HB1xp67, HB2xp67        1 each only in the bank channels, for the 50 ps of
+                               hold that an SRAM input needs
+======================  =====  =============================================
+
+Clusters whose point lies over the ring registers hold two more SDFHx1 on
+``ring_clk``. A fix of about 100 gates and 8 flops inside one unit draws on
+the clusters within one pitch of it, which hold at least 188 gates and 10
+flops of the unit's own clock for every unit (``make spare-check`` counts
+them on the layout). Release 1.2 holds 55 clusters (45 on the grid and 10
+over the lanes and output stage) and 1,134 spare cells, 2.6% of the placed
+cells.
+
+Spare gates are placed after global placement and before the clock tree.
+Each input is tied to the cluster's tie cell, each output is left open, and
+the gates, the tie cell and its net are held by dont_touch through every
+later repair. Spare flops are live, because a tied clock would leave them
+unclocked for the scan stitch, the tree and the own checks. Each is clocked
+from a free leaf of its domain, or, in a bank channel, from the clock of the
+bank's nearest interface register, so that a flop that comes to drive an
+SRAM input keeps the SRAM's clock lead. Each is stitched into a scan chain
+like any other flop, with its data input tied low, so it holds a constant in
+``func`` and shifts in ``shift``. A fix then changes only a spare flop's data
+input and output, and the tree's sinks, the chains and their parity stay as
+built. A fix that stands for a gated register puts a hold select in front of
+the flop (its output fed back through an AO22 under the enable). The spare
+flops are not held by dont_touch, because the tree builder refuses a sink
+that is held.
+
+Every spare's name starts with ``spare_``, followed by its cluster's point
+in um. They count as a class of their own in every cell count, area and
+power figure and never toward the size of the design.
+
+Metal-only fixes
+----------------
+
+A fix is written against the base netlist at the point of change. The
+base's cones stay, and only the difference is built from spare cells near
+its loads, because a fresh synthesis of the new RTL matches the base by
+register names alone. The patch lists the connections that change. The
+ECO stage applies it to the routed and filled database of the release
+without adding, moving or removing a cell, proves the patched netlist equal
+to the patched RTL, routes the changed nets with every other net held as it
+is, and extracts and times the result at every corner. A repair inside the
+stage may only take more spares or change metal. The released RTL and
+scripts stay as they are, so make still rebuilds the base database, and the
+fix's RTL and test changes are a patch in eco/ that make applies to a copy.
+Each fix has its own sign-off configuration with the block's limits and a
+frozen table that keeps the base layers, the placement, the clock tree, the
+pins and their order, the outline and the ports.
+
 RTL freeze
 ----------
 

@@ -89,6 +89,28 @@ set clock_layers M4-M7
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* ICG*}
 
+# spare cells
+# One cluster stands on each point of a square grid over the standard-cell rows, and a second grid offset by
+# half a pitch covers the lanes and the output stage. The cluster holds what a fix of a few gates uses, and six
+# clusters, the number around any unit within one pitch, hold about 100 gates and 12 flops.
+set spare_prefix spare_
+set spare_pitch 22.0
+set spare_cluster_reach 3.0
+set spare_dense_units {u_lane* u_output*}
+set spare_ring_unit u_ring*
+set spare_gates {
+    INVx1_ASAP7_75t_L 2 INVx3_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1
+    NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1
+    AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 2 OA22x2_ASAP7_75t_L 1
+    XOR2x1_ASAP7_75t_L 1 XNOR2x1_ASAP7_75t_L 1
+}
+# A fix that reaches an SRAM input must meet its 50 ps of hold, so clusters in the bank channels add hold cells.
+set spare_channel_gates {HB1xp67_ASAP7_75t_L 1 HB2xp67_ASAP7_75t_L 1}
+set spare_flop_master SDFHx1_ASAP7_75t_L
+set spare_flops 2
+set spare_ring_flops 2
+set spare_tie_master TIELOx1_ASAP7_75t_L
+
 # fast corner, for hold
 set fast_libs {}
 foreach vt {L SL} {

@@ -27,6 +27,11 @@ slvt = commands.add_parser("all-slvt", help="a DEF with every LVT cell swapped f
 slvt.add_argument("def_file")
 slvt.add_argument("output")
 
+sparse = commands.add_parser("sparse-spares", help="a DEF whose spare clusters west of a line are moved east of it")
+sparse.add_argument("def_file")
+sparse.add_argument("output")
+sparse.add_argument("--x", type=float, default=120.0)
+
 period = commands.add_parser("short-period", help="a copy of the functional SDC with a shorter core clock")
 period.add_argument("sdc")
 period.add_argument("output")
@@ -84,6 +89,26 @@ elif arguments.command == "all-slvt":
     components, count = re.subn(r"^(\s*- \S+ (?!TAPCELL)\w+)_ASAP7_75t_L ", r"\1_ASAP7_75t_SL ", text[start:end], flags=re.M)
     text = text[:start] + components + text[end:]
     print(f"bad inputs: {count} cells made SLVT")
+
+elif arguments.command == "sparse-spares":
+    text = open(arguments.def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    line = round(arguments.x * units)
+    moved = 0
+
+    def move(match):
+        global moved
+        x = int(match.group(2))
+        if x >= line:
+            return match.group(0)
+        moved += 1
+        return f"{match.group(1)}{x + line} "
+
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    components = re.sub(r"^(\s*- spare_\S+ \S+ .*?\+ (?:PLACED|FIXED) \( )(\d+) ", move, text[start:end], flags=re.M)
+    text = text[:start] + components + text[end:]
+    print(f"bad inputs: {moved} spare cells west of x = {arguments.x} um moved east")
 
 elif arguments.command == "short-period":
     text = replace_once(open(arguments.sdc).read(), r"(create_clock -name clk -period )\d+", rf"\g<1>{arguments.period}",

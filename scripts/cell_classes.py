@@ -3,9 +3,10 @@
 
 Usage: cell_classes.py FINAL.def CELL.lef... [--power instances.tsv]
 
-Classes: flops, clock tree (gates, tree buffers, leaf and SRAM clock buffers), hold buffers (the repair's
+Classes: spares (every cell of the spare clusters, flops and tie cells included), flops, clock tree (gates, tree buffers, leaf and SRAM clock buffers), hold buffers (the repair's
 hold* cells and any hold cell), other repair buffers (the router's buffers and resized port buffers),
-taps, and logic (the synthesized cells). Fill is left out. The macros' power is not summed, because sign-off
+taps, and logic (the synthesized cells). Fill is left out. The standard cells are counted with and without
+the spares, and the power of each class is split into internal, switching and leakage power. The macros' power is not summed, because sign-off
 counts them at the specification's estimates rather than at their views' figures.
 """
 import re
@@ -28,6 +29,8 @@ for lef in lef_files:
 def cell_class(name, master):
     if master.startswith(("FILLER", "DECAP")):
         return None
+    if name.startswith("spare_"):
+        return "spares"
     if master.startswith("TAPCELL"):
         return "taps"
     if master.startswith(("SDF", "DFF")):
@@ -57,7 +60,7 @@ for name, master in re.findall(r"^\s*- (\S+) (\S+)", components, re.M):
     counts[kind] += 1
     area[kind] += areas[master]
 
-power = defaultdict(float)
+power = defaultdict(lambda: [0.0, 0.0, 0.0])
 if power_file:
     with open(power_file) as handle:
         next(handle)
@@ -67,17 +70,24 @@ if power_file:
             if kind is None and not master.startswith(("FILLER", "DECAP")):
                 sys.exit(f"cell classes: {instance} of the power file is not in the layout")
             if kind:
-                power[kind] += float(total) * 1e3
+                for part, value in enumerate((internal, switching, leakage)):
+                    power[kind][part] += float(value) * 1e3
 
-order = ["logic", "flops", "clock tree", "hold buffers", "other repair buffers", "taps", "macros"]
-print(f"{'class':22} {'cells':>7} {'area (um2)':>11}" + (f" {'power (mW)':>11}" if power_file else ""))
-for kind in order:
-    line = f"{kind:22} {counts[kind]:7d} {area[kind]:11.1f}"
-    if power_file and kind != "macros":
-        line += f" {power[kind]:11.3f}"
-    print(line)
-standard = [kind for kind in order if kind != "macros"]
-line = f"{'standard cells':22} {sum(counts[k] for k in standard):7d} {sum(area[k] for k in standard):11.1f}"
+order = ["logic", "flops", "clock tree", "hold buffers", "other repair buffers", "taps", "spares", "macros"]
+columns = f"{'class':22} {'cells':>7} {'area (um2)':>11}"
 if power_file:
-    line += f" {sum(power[k] for k in standard):11.3f}"
-print(line)
+    columns += f" {'power (mW)':>11} {'internal':>9} {'switching':>9} {'leakage':>9}"
+print(columns)
+
+def row(label, kinds):
+    line = f"{label:22} {sum(counts[k] for k in kinds):7d} {sum(area[k] for k in kinds):11.1f}"
+    if power_file and "macros" not in kinds:
+        parts = [sum(power[k][part] for k in kinds) for part in range(3)]
+        line += f" {sum(parts):11.3f}" + "".join(f" {part:9.3f}" for part in parts)
+    print(line)
+
+for kind in order:
+    row(kind, [kind])
+standard = [kind for kind in order if kind != "macros"]
+row("standard cells", standard)
+row("without spares", [kind for kind in standard if kind != "spares"])

@@ -222,7 +222,7 @@ proc follow {net} {
         set master [[$inst getMaster] getName]
         if {$pin eq "SI"} {
             lappend found $inst
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             set output [$inst getFirstOutput]
             if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                 lappend found {*}[follow [$output getNet]]
