@@ -758,23 +758,23 @@ pitch.
 
 A cluster holds one tie cell and the cells that small fixes use, all LVT:
 
-======================  =====  =============================================
-cell                    count  use
-======================  =====  =============================================
-INVx1                   2      inverters, inverter pairs, select inversion
-INVx3, BUFx2, BUFx4     1 each a second drive, and buffers for longer nets
-NAND2x1                 2      the commonest gate of a patch
-NOR2x1, AND2x2, OR2x2   1 each two-input functions of either polarity
-AOI21x1, OAI21x1        1 each and-or and or-and terms
-AO22x1                  2      a 2:1 select with an inverter (the kit has no
-                               2:1 mux), and a hold select in front of a flop
-OA22x2                  1      or-and terms of four inputs
-XOR2x1, XNOR2x1         1 each comparators, parity and adders
-SDFHx1                  2      flops of the chains' own kind
-TIELOx1                 1      holds every input of the cluster's spares low
-HB1xp67, HB2xp67        1 each only in the bank channels, for the 50 ps of
-                               hold that an SRAM input needs
-======================  =====  =============================================
+======================  ======  ==============================================
+cell                    count   use
+======================  ======  ==============================================
+INVx1                   2       inverters, inverter pairs, select inversion
+INVx3, BUFx2, BUFx4     1 each  a second drive, and buffers for longer nets
+NAND2x1                 2       the commonest gate of a patch
+NOR2x1, AND2x2, OR2x2   1 each  two-input functions of either polarity
+AOI21x1, OAI21x1        1 each  and-or and or-and terms
+AO22x1                  2       a 2:1 select with an inverter (the kit has no
+                                2:1 mux), and a hold select in front of a flop
+OA22x2                  1       or-and terms of four inputs
+XOR2x1, XNOR2x1         1 each  comparators, parity and adders
+SDFHx1                  2       flops of the chains' own kind
+TIELOx1                 1       holds every input of the cluster's spares low
+HB1xp67, HB2xp67        1 each  only in the bank channels, for the 50 ps of
+                                hold that an SRAM input needs
+======================  ======  ==============================================
 
 Clusters whose point lies over the ring registers hold two more SDFHx1 on
 ``ring_clk``. A fix of about 100 gates and 8 flops inside one unit draws on
