@@ -134,21 +134,66 @@ equiv: $(PLACE_NETLIST) $(SYNTH_NETLIST)
 	$(call write_reference,$(TOP),$(EQUIV_DIR)/ref,scan_out,$(RTL_FILES))
 	$(call prove_equivalence,$(TOP),$(PLACE_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR),clk ring_clk,scan_en=0,scan_out)
 
-# The RTL changed after the freeze, so it is proved equal to the frozen RTL both ways, each against the
-# netlist synthesized from the other. This needs the repository's history.
+# The RTL changed after the freeze, so it is proved equal to the frozen RTL both ways, each revision against the
+# netlist synthesized from the other. The tensor's and the classifier's arrays were declared anew at
+# ARRAY_RTL_COMMIT, and in a proof of the whole block the checker finds no relation between the renamed
+# registers of those arrays, so that step is proved module by module, with every other file unchanged. The
+# steps before it (assertions alone) and after it are proved on the whole block. A module's synthesis exits
+# with an error on the block's constraints that name nothing in it, so only its netlist is required. This
+# needs the repository's history.
 FROZEN_RTL_COMMIT := 72e86d3
+ARRAY_RTL_COMMIT := f48c14d
+ARRAY_MODULES := cup_tensor cup_classifier
 FROZEN_DIR := $(BUILD)/frozen
+FROZEN_SOURCE := $(FROZEN_DIR)/source
 
-frozen-equiv: $(SYNTH_NETLIST)
+design_files = $(shell git show $(1):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+module_files = $(addprefix $(FROZEN_SOURCE)/$(2)/rtl/,cup_pkg.sv cup_tables_pkg.sv cup_clock_gate.sv $(1).sv)
+
+# $(call frozen_synth,TOP,REVISION,SDC,FILES)
+frozen_synth = mkdir -p $(FROZEN_DIR)/synth/$(1)_$(2) && $(call synthesize,$(1),$(3),$(FROZEN_DIR)/synth/$(1)_$(2),$(4))
+
+# $(call frozen_proof,TOP,NETLIST_REVISION,RTL_REVISION,RTL_FILES,CLOCKS), in a subshell of its own because the
+# proof ends in the proof's folder
+frozen_proof = (mkdir -p $(FROZEN_DIR)/proof/$(1)_$(2)_$(3)/ref \
+    && $(call write_reference,$(1),$(FROZEN_DIR)/proof/$(1)_$(2)_$(3)/ref,,$(4)) \
+    && $(call prove_equivalence,$(1),$(FROZEN_DIR)/synth/$(1)_$(2)/$(1).v,$(FROZEN_DIR)/synth/$(1)_$(2)/stages,$(FROZEN_DIR)/proof/$(1)_$(2)_$(3),$(5),,))
+
+FROZEN_FILES = $(addprefix $(FROZEN_SOURCE)/frozen/,$(call design_files,$(FROZEN_RTL_COMMIT)))
+BEFORE_FILES = $(addprefix $(FROZEN_SOURCE)/before/,$(call design_files,$(ARRAY_RTL_COMMIT)^))
+ARRAY_FILES = $(addprefix $(FROZEN_SOURCE)/arrays/,$(call design_files,$(ARRAY_RTL_COMMIT)))
+WORKING_FILES = $(addprefix $(FROZEN_SOURCE)/working/,$(RTL_FILES))
+
+frozen-equiv:
 	rm -rf $(FROZEN_DIR)
-	mkdir -p $(FROZEN_DIR)/source $(FROZEN_DIR)/synth $(FROZEN_DIR)/new_rtl/ref $(FROZEN_DIR)/frozen_rtl/ref
-	git archive $(FROZEN_RTL_COMMIT) rtl design.json | tar -x -C $(FROZEN_DIR)/source
-	frozen_files="$$(cd $(FROZEN_DIR)/source && python3 -c 'import json; print(" ".join("$(FROZEN_DIR)/source/" + f for f in json.load(open("design.json"))["files"]))')"; \
-	$(call synthesize,$(TOP),$(FUNC_SDC),$(FROZEN_DIR)/synth,$$frozen_files); \
-	$(call write_reference,$(TOP),$(FROZEN_DIR)/frozen_rtl/ref,,$$frozen_files)
-	$(call write_reference,$(TOP),$(FROZEN_DIR)/new_rtl/ref,,$(RTL_FILES))
-	$(call prove_equivalence,$(TOP),$(FROZEN_DIR)/synth/$(TOP).v,$(FROZEN_DIR)/synth/stages,$(FROZEN_DIR)/new_rtl,clk ring_clk,,)
-	$(call prove_equivalence,$(TOP),$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(FROZEN_DIR)/frozen_rtl,clk ring_clk,,)
+	mkdir -p $(FROZEN_SOURCE)/frozen $(FROZEN_SOURCE)/before $(FROZEN_SOURCE)/arrays $(FROZEN_SOURCE)/working
+	git archive $(FROZEN_RTL_COMMIT) rtl design.json | tar -x -C $(FROZEN_SOURCE)/frozen
+	git archive $(ARRAY_RTL_COMMIT)^ rtl design.json | tar -x -C $(FROZEN_SOURCE)/before
+	git archive $(ARRAY_RTL_COMMIT) rtl design.json | tar -x -C $(FROZEN_SOURCE)/arrays
+	cp -r rtl design.json $(FROZEN_SOURCE)/working/
+	git diff --quiet $(ARRAY_RTL_COMMIT)^ $(ARRAY_RTL_COMMIT) -- rtl design.json $(foreach module,$(ARRAY_MODULES),':!rtl/$(module).sv') \
+	    || { echo "frozen-equiv: $(ARRAY_RTL_COMMIT) changes more than $(ARRAY_MODULES)"; false; }
+
+	# assertions after the freeze
+	$(call frozen_synth,$(TOP),frozen,$(FUNC_SDC),$(FROZEN_FILES))
+	$(call frozen_synth,$(TOP),before,$(FUNC_SDC),$(BEFORE_FILES))
+	$(call frozen_proof,$(TOP),frozen,before,$(BEFORE_FILES),clk ring_clk)
+	$(call frozen_proof,$(TOP),before,frozen,$(FROZEN_FILES),clk ring_clk)
+
+	# arrays declared anew, module by module
+	echo 'create_clock -name clk -period 888 [get_ports clk]' > $(FROZEN_DIR)/module.sdc
+	$(foreach module,$(ARRAY_MODULES),$(call frozen_synth,$(module),before,$(FROZEN_DIR)/module.sdc,$(call module_files,$(module),before)) || true;)
+	$(foreach module,$(ARRAY_MODULES),$(call frozen_synth,$(module),arrays,$(FROZEN_DIR)/module.sdc,$(call module_files,$(module),arrays)) || true;)
+	$(foreach module,$(ARRAY_MODULES),test -s $(FROZEN_DIR)/synth/$(module)_before/$(module).v && test -s $(FROZEN_DIR)/synth/$(module)_arrays/$(module).v &&) true
+	$(foreach module,$(ARRAY_MODULES),$(call frozen_proof,$(module),before,arrays,$(call module_files,$(module),arrays),clk) &&) true
+	$(foreach module,$(ARRAY_MODULES),$(call frozen_proof,$(module),arrays,before,$(call module_files,$(module),before),clk) &&) true
+
+	# threshold products and everything after the arrays
+	$(call frozen_synth,$(TOP),arrays,$(FUNC_SDC),$(ARRAY_FILES))
+	$(call frozen_synth,$(TOP),working,$(FUNC_SDC),$(WORKING_FILES))
+	$(call frozen_proof,$(TOP),arrays,working,$(WORKING_FILES),clk ring_clk)
+	$(call frozen_proof,$(TOP),working,arrays,$(ARRAY_FILES),clk ring_clk)
+	@echo "frozen-equiv: every step from the frozen RTL to the working RTL is proved equivalent both ways"
 
 # sign-off runs
 bench:

@@ -207,8 +207,9 @@ module cup_classifier
   end
 
   // coherence
+  // The product is compared with the strength times 64, so only its bits 18 to 6 are registered.
   logic [11:0] strength [2];
-  logic [2:0][18:0] threshold_trace [2];
+  logic [2:0][12:0] scaled_threshold [2];
 
   always_ff @(posedge gated_clock) begin
     for (int pixel = 0; pixel < 2; pixel++) begin
@@ -223,7 +224,7 @@ module cup_classifier
       end
       strength[pixel] <= larger + (smaller >> 1);
       for (int index = 0; index < 3; index++) begin
-        threshold_trace[pixel][index] <= 19'(threshold[index]) * 19'(trace[pixel]);
+        scaled_threshold[pixel][index] <= 13'((19'(threshold[index]) * 19'(trace[pixel])) >> 6);
       end
     end
   end
@@ -233,7 +234,7 @@ module cup_classifier
       logic [1:0] count;
       count = '0;
       for (int index = 0; index < 3; index++) begin
-        count = count + 2'({strength[pixel], 6'd0} > threshold_trace[pixel][index]);
+        count = count + 2'(13'(strength[pixel]) > scaled_threshold[pixel][index]);
       end
       level[pixel] <= count;
     end

@@ -137,3 +137,57 @@ the new RTL against the netlist synthesized from the frozen RTL, and the
 frozen RTL against the netlist synthesized from the new RTL. Both proofs
 ended equivalent. Every bench run passed (design and bench checks), and the
 rtl check passed with the tensor no longer listed as retimed.
+
+Threshold products
+------------------
+
+The classifier registered each product of a coherence threshold and the
+tensor's trace in full (19 bits), and compared it with the strength times
+64. The comparison never depends on the product's six low bits, so
+synthesis removed those 36 registers and sign-off listed them under
+retimed. A register that the RTL writes and nothing reads belongs out of
+the RTL rather than in an exception. The classifier now registers only
+bits 18 to 6 of each product, as ``scaled_threshold``, and compares it with
+the strength itself: for integers, 64 s > t holds exactly when s is greater
+than t shifted right by six. The retimed entry is gone. The new register
+has its own name, because under the old one the equivalence checker paired
+its bits by name with the old product's bits of the same index.
+
+Synthesis now gives 37,696 standard cells (37,753 before) with the same
+9,525 flops. The new RTL was proved equal to the frozen RTL both ways with
+``make frozen-equiv``, which now proves each step separately (next
+section). The rtl check passed on the layout of run spare_cells with no
+retimed entry.
+
+Proofs against the frozen RTL
+-----------------------------
+
+On this machine the proof of the whole block between the frozen RTL and
+any RTL with the tensor's new array declarations found no relation between
+the registers, in both directions and with the released RTL of 1.1 as well
+as the new one. The checker ended inconclusive after about 180 s, with
+the tensor's renamed magnitude registers among its unpaired ones::
+
+    diagnosis: registers without partner (none found): golden _2545_[7], golden _2546_[7], ...
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+Naming the resets did not help (the search used up its 1,151 s share), nor
+did the settled mode. The earlier record of both proofs passing (section
+Arrays with two unpacked dimensions) could therefore not be repeated here.
+``make frozen-equiv`` now proves the chain of changes instead, each step both
+ways, every proof against the netlist synthesized from the other side:
+
+========================================  ======================  ==================
+step                                      proved on               seconds, each way
+========================================  ======================  ==================
+frozen RTL to the assertions (f48c14d^)   the whole block         13 and 16
+new array declarations (f48c14d)          cup_tensor              67 and 66
+                                          cup_classifier          33 and 40
+threshold products (working RTL)          the whole block         263 and 365
+========================================  ======================  ==================
+
+Every proof ended equivalent (the checker's verdict, with its certificate
+accepted). Between f48c14d^ and f48c14d only the tensor's and the
+classifier's files changed, which the target checks before it proves
+anything, and both modules kept their ports, so the module proofs carry over
+to the block.

@@ -99,21 +99,6 @@ scheme = "qualified"
 from = ["u_ring.holding"]
 reason = "the core reads the holding register only while the synchronized request is high and the acknowledge is low"
 
-# The rtl check names a bit of threshold_trace[pixel][index] as [pixel][19 * index + bit].
-[[retimed]]
-registers = [
-    "u_classifier.threshold_trace[*][0]", "u_classifier.threshold_trace[*][1]",
-    "u_classifier.threshold_trace[*][2]", "u_classifier.threshold_trace[*][3]",
-    "u_classifier.threshold_trace[*][4]", "u_classifier.threshold_trace[*][5]",
-    "u_classifier.threshold_trace[*][19]", "u_classifier.threshold_trace[*][20]",
-    "u_classifier.threshold_trace[*][21]", "u_classifier.threshold_trace[*][22]",
-    "u_classifier.threshold_trace[*][23]", "u_classifier.threshold_trace[*][24]",
-    "u_classifier.threshold_trace[*][38]", "u_classifier.threshold_trace[*][39]",
-    "u_classifier.threshold_trace[*][40]", "u_classifier.threshold_trace[*][41]",
-    "u_classifier.threshold_trace[*][42]", "u_classifier.threshold_trace[*][43]"
-]
-reason = "synthesis keeps registers by name but removes unread ones, which takes the six low bits of each threshold product of the classifier, because the comparison with the strength shifted left by six never depends on them. The random runs cover the coherence level that the comparison feeds"
-
 # hand-off views, committed and built again by make views
 [[rebuilt]]
 committed = "views/hyannis_cup.lef"
