@@ -9,6 +9,25 @@ estimate_parasitics -placement
 buffer_ports
 set scan_enable [[$block findBTerm scan_en] getNet]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$scan_enable getName] -buffer_name scan_en_input -net_name scan_en_buffered
+
+# Each input port drives its own buffer alone, held by dont_touch. Later repairs otherwise replace the port
+# buffer and hang a copy's pin on the port's net, as one did with rst_n, and the port then meets a copy with no
+# buffer in between.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk ring_clk}} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        puts "placement: [$bterm getName] gets a port buffer by hand"
+        set name [regsub -all {\W} [$bterm getName] _]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name ${name}_input -net_name ${name}_buffered
+        set loads [$net getITerms]
+    }
+    [[lindex $loads 0] getInst] setDoNotTouch 1
+}
+
 repair_design {*}[tool_options repair_design_options]
 
 # setup
