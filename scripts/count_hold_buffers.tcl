@@ -8,8 +8,12 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 
-# Hold repair names its own buffers hold*, and it can also resize a port buffer to a hold cell.
+# Hold repair names its own buffers hold*, and it can also resize a port buffer to a hold cell. The spare hold
+# cells are no hold buffers.
 proc hold_buffer {inst} {
+    if {[string match spare_* [$inst getName]]} {
+        return 0
+    }
     expr {[string match hold* [$inst getName]] || [string match HB* [[$inst getMaster] getName]]}
 }
 
