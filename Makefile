@@ -211,11 +211,18 @@ ci: tools-present bench place equiv early floorplan-check pair-ci
 pair-ci: views
 	$(MAKE) --no-print-directory pair-early
 
-# Both levels are built and signed off, the trial after the block, whose passing run it needs. The own
-# checks and the trial run even when the block's run fails, and any failure fails the target.
+# Both levels are built and signed off, the trial after the block, whose passing run it needs, and each ECO of
+# the release is built on the block's layout and signed off with its own configuration. The own checks, the
+# ECOs and the trial run even when the block's run fails, and any failure fails the target.
+ECOS := trial
+
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	for eco in $(ECOS); do \
+	    $(MAKE) --no-print-directory eco eco-checks ECO=$$eco || status=1; \
+	    signoff run signoff/$(TOP)_eco_$$eco.toml -j $(SIGNOFF_CORES) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory pair-final pair-flat || status=1; \
 	signoff run signoff/cup_pair.toml -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
@@ -371,3 +378,4 @@ unit:
 	    rtl/cup_sram_256x256.sv rtl/cup_sram_256x32.sv rtl/models/fakeram7_256x256.sv rtl/models/fakeram7_256x32.sv
 	build/unit/sram/Vcup_sram_tb
 include integration/pair.mk
+include eco/eco.mk

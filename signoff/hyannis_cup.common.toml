@@ -1,5 +1,3 @@
-design = "design.json"
-
 # The chip feeds each rail through bumps about 43 um apart, which land on every fourth M9 strap of the rail.
 # Each bump is given as one point where its strap crosses an M8 strap of the same rail.
 [power]

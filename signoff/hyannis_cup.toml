@@ -1,4 +1,5 @@
 include = ["signoff/hyannis_cup.limits.toml", "signoff/hyannis_cup.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/hyannis_cup/synth/hyannis_cup.v"
