@@ -375,3 +375,112 @@ timing.
      - the trial's power and drop checks, with where each copy's current
        enters the top's grid read from the drop analysis's current file
        (runs/pair_trial.rst)
+
+Release 1.1 review
+------------------
+
+Release 1.1 was read once more against the requirements after it was
+signed off, for what a fix after tape-out would need and for cells that
+serve no function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RL-1
+     - The base layers hold no spare cells, so a functional fix found
+       after tape-out would need new base layers.
+     - serious
+     - Spare clusters on a grid in the base layers and a metal-only ECO
+       stage, proved on a function-neutral patch (sections Spare cells and
+       Metal-only fixes of the specification).
+     - run spare_cells (spare check) and the ECO trial (runs/eco_trial.rst)
+   * - RL-2
+     - The classifier registers six low bits of each threshold product that
+       no comparison reads, and sign-off lists them under retimed.
+     - minor
+     - Only bits 18 to 6 of each product are registered and compared with
+       the strength, and the retimed entry is gone.
+     - ``make frozen-equiv``, the rtl check (runs/rtl_changes.rst)
+
+Spare cells and metal-only fixes review
+---------------------------------------
+
+The plan's section on spare cells and metal-only fixes was read once when
+it was added, against the landed flow, the own checks and the sign-off
+command's help on ECOs, frozen and equivalence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - A spare flop with its clock tied is unclocked for the scan stitch,
+       the placement repair's clock check, the scan order, the own clock
+       check and the scan check, and the cell classes count it as a
+       working flop.
+     - serious
+     - Spare flops are live (clocked from a free leaf, in a chain, data
+       input tied), and every spare carries the prefix ``spare_``, by which
+       the cell classes count it apart.
+     - run spare_cells through every stage, the own checks and a full
+       sign-off run
+   * - SP-2
+     - A patch cannot be found by comparing a fresh synthesis with the
+       base, because only register names match.
+     - serious
+     - A fix is written against the base netlist at the point of change,
+       and the patched netlist is proved equal to the patched RTL before
+       it is routed.
+     - the ECO trial's equivalence proof
+   * - SP-3
+     - A new flop on a gated leaf loses words after a stall, one on a free
+       leaf loads during a stall, and one that drives an SRAM input from an
+       earlier leaf takes the lead below 25 ps.
+     - serious
+     - Spare flops are live on free leaves, a gated register is built with
+       a hold select in front of the flop, and spare flops in a bank
+       channel hang on that bank's interface-register leaves.
+     - the own clock check and equivalence on the patched layout
+   * - SP-4
+     - The kit's scan flop has only an inverted output, so a flop stitched
+       in by a fix flips the chain's polarity, and a non-scan flop breaks
+       full scan.
+     - serious
+     - Spare flops are in the chains from the start, so a fix changes no
+       chain.
+     - the scan-shift simulation on the patched layout
+   * - SP-5
+     - An incremental detailed route also moves neighbours and clock
+       wires, and the SRAM lead has no metal-only repair if it falls.
+     - serious
+     - The changed nets are routed with every other net held as special
+       wiring, and their wiring is spliced into the patched layout.
+     - the ECO trial's frozen check and the own clock check
+   * - SP-6
+     - The clusters held no hold cells and named a mux that the kit lacks.
+     - minor
+     - Clusters in the bank channels hold HB1 and HB2, and a select is an
+       AO22 with an inverter.
+     - the spare mix in the specification
+   * - SP-7
+     - A spare flop held by dont_touch stops the tree builder.
+     - minor
+     - Only spare gates and tie cells are held by dont_touch.
+     - run spare_cells (clock-tree stage)
+   * - SP-8
+     - A trial that feeds a spare flop's constant into logic fails
+       equivalence, because the flop starts from an unknown state.
+     - minor
+     - The trial makes the spare flop a clone of a free-running register.
+     - the ECO trial's equivalence proof

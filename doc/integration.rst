@@ -5,8 +5,8 @@ Hyannis-CUP is delivered as one flat hard block, ``hyannis_cup``, for the
 chip's picture-quality processor, which places two copies, one for each
 vertical stripe. This page gives what the top level needs to place, clock,
 power and time the block. Ports and the programmable fields are in the
-interface specification. Figures are those of the run hold_recovery, the
-database of release 1.1 (runs/README.rst), unless a row names another.
+interface specification. Figures are those of the run spare_cells, the
+database of release 1.2 (runs/README.rst), unless a row names another.
 
 Outline and pins
 ----------------
@@ -68,11 +68,11 @@ VDD    7.76, 50.96, 94.16, 137.36, 180.56, 223.76    29.36, 72.56, 115.76
 VSS    4.16, 47.36, 90.56, 133.76, 176.96, 220.16    36.56, 79.76, 122.96
 =====  ============================================  ==========================
 
-With these points the static drop at the workload's power is 1.73% on VDD
-and 1.56% on VSS, against the specification's 3% per rail. In a hierarchy
+With these points the static drop at the workload's power is 1.75% on VDD
+and 1.57% on VSS, against the specification's 3% per rail. In a hierarchy
 the drops of the levels add, so the chip's grid must leave the block that
-share of the supply. The power at the workload at TT is 65.82 mW, of which
-39.83 mW are the SRAM macros. Every power figure that rests on the macros is
+share of the supply. The power at the workload at TT is 66.38 mW, of which
+39.84 mW are the SRAM macros. Every power figure that rests on the macros is
 an estimate: they have only a typical view, and the analysis adds 3.0 mW
 for each 256x256 and 0.6 mW for each 256x32.
 
@@ -81,10 +81,10 @@ Clocks and timing
 
 The block is timed with its clock latency propagated from the ``clk`` pin.
 From the extracted layout, without derates, the registers see the clock
-263.7 to 288.3 ps after the pin at SS and 163.5 to 179.2 ps at FF, with a
-mean of 274.1 ps at SS and 172.6 ps at FF (sign-off's clock figures). The
-SRAM clock pins come 214.4 to 231.8 ps after the pin at SS and 128.2 to
-143.1 ps at FF. The Liberty views carry the insertion delay that a top balances
+248.2 to 281.0 ps after the pin at SS and 162.2 to 183.1 ps at FF, with a
+mean of 265.8 ps at SS and 172.1 ps at FF (sign-off's clock figures). The
+SRAM clock pins come 206.2 to 222.0 ps after the pin at SS and 132.7 to
+143.5 ps at FF. The Liberty views carry the insertion delay that a top balances
 to as the ``clk`` pin's ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs. The neighbouring stages of the chip should be clocked at the block's
 mean register arrival, because the block's port budgets count from there.
@@ -118,20 +118,22 @@ at every stage, and the chain ends with an inverter where it would
 otherwise invert overall. The chains are stitched along the clock tree, so
 a chain's flops lie in the tree's regions rather than in a stripe of the
 block. The chains, their order and each flop's polarity are written with the
-layout (``scan_chains.txt``).
+layout (``scan_chains.txt``). From release 1.2 the chains also hold the
+120 spare flops (110 on ``clk`` and 10 on ``ring_clk``), which shift like any
+other flop and hold a constant in ``func``.
 
 =====  ============  ==============  ======  ==============================
 chain  clock         ports           flops   scan_out against scan_in
 =====  ============  ==============  ======  ==============================
-0      ``clk``       bit 0           1,145   true
-1      ``clk``       bit 1           1,146   true
-2      ``clk``       bit 2           1,145   true
-3      ``clk``       bit 3           1,146   true
-4      ``clk``       bit 4           1,146   true
-5      ``clk``       bit 5           1,145   true
-6      ``clk``       bit 6           1,146   true
-7      ``clk``       bit 7           1,146   true
-8      ``ring_clk``  bit 8           352     true
+0      ``clk``       bit 0           1,159   true
+1      ``clk``       bit 1           1,159   true
+2      ``clk``       bit 2           1,160   true
+3      ``clk``       bit 3           1,159   true
+4      ``clk``       bit 4           1,159   true
+5      ``clk``       bit 5           1,160   true
+6      ``clk``       bit 6           1,159   true
+7      ``clk``       bit 7           1,160   true
+8      ``ring_clk``  bit 8           362     true
 =====  ============  ==============  ======  ==============================
 
 Views
@@ -182,17 +184,20 @@ What the trial showed:
   stands.
 * The Liberty views time the boundary paths as the flat netlists do: the
   slack of every path between a slice and a copy agrees within 2.1 ps of
-  setup at SS and 1.9 ps of hold at FF (flat timing with each copy's final
+  setup at SS and 1.9 ps of hold at FF on release 1.1's views, and within
+  1.9 and 1.2 ps on release 1.2's (flat timing with each copy's final
   netlist and parasitics, one corner a session). An earlier reading of up to
   8.3 ps came from the flat timing itself, which had loaded both corners in
   one session, so the fast corner took the slow libraries' pin
   capacitances.
 * The insertion delay in the views is a range. With the slices balanced to
-  its middle, they are clocked 4.4 to 9.1 ps after the block's reference
-  register at SS and 2.2 to 9.5 ps before it at FF. A chip should balance
+  its middle, they were clocked 4.4 to 9.1 ps after the block's reference
+  register at SS and 2.2 to 9.5 ps before it at FF on release 1.1's views,
+  and 7.5 to 17.8 ps before it at SS and 12.4 to 19.4 ps before it at FF on
+  release 1.2's. A chip should balance
   its neighbouring stages to the block's mean register arrival given above.
-* With each copy counted at its own run's 65.82 mW, the trial draws
-  132.99 mW, and its drop is 1.84% on VDD and 1.74% on VSS, worst in the
+* With each copy counted at its own run's 66.38 mW, the trial draws
+  134.23 mW, and its drop is 1.88% on VDD and 1.77% on VSS, worst in the
   east margin. Its drop analysis takes each copy's current at the nodes of
   the copy's M9 pin shapes (the middle and the ends of each pin), not
   through the block's own grid, so the drop inside a copy is the block's

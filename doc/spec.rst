@@ -632,11 +632,13 @@ vertical weights). N is therefore set to 12, the legal value nearest the
 planned count. The line buffer then took its own address, capture, word and
 write-back registers in each bank's channel, as the floorplan requires, which
 brought the synthesized block to 37,775 cells and 9,525 flops (5,618 um2 of
-standard cells). The planned size is corrected to about 40,000 standard
+standard cells), and 37,696 once the classifier registered only the bits of
+its threshold products that it reads. The planned size is corrected to about 40,000 standard
 cells as synthesized. The requirements count cells as placed, and placement,
-the clock tree and the repairs add several thousand more (41,830 as placed
-in release 1.1, of which 1,668 are hold buffers, and 45,156 with 4,944 hold
-buffers in release 1.0), so the block lands below the requirements' 50,000
+the clock tree and the repairs add several thousand more (41,816 as placed
+in release 1.2 without its 1,134 spare cells, of which 1,670 are hold
+buffers, 41,830 in release 1.1 and 45,156 with 4,944 hold buffers in
+release 1.0), so the block lands below the requirements' 50,000
 as placed without any cell added to reach it. Nothing
 is added or removed to reach a size. The floorplan follows from the
 synthesized count (section Floorplan).
@@ -782,7 +784,7 @@ the clusters within one pitch of it, which hold at least 188 gates and 10
 flops of the unit's own clock for every unit (``make spare-check`` counts
 them on the layout). Release 1.2 holds 55 clusters (45 on the grid and 10
 over the lanes and output stage) and 1,134 spare cells, 2.6% of the placed
-cells.
+cells (run spare_cells).
 
 Spare gates are placed after global placement and before the clock tree.
 Each input is tied to the cluster's tie cell, each output is left open, and

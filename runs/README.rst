@@ -35,6 +35,10 @@ packed_arrays       37,753  GDS         +26.8     0        +6.9        4        
                                         (+38.9)            (+7.4)
 hold_recovery       37,753  GDS         +33.9     0        +9.9        5         0 (0)      19,524
                                         (+44.6)            (+10.1)
+spare_cells         37,696  GDS         +29.4     0        +8.4        7         0 (0)      19,677
+                                        (+37.3)            (+9.0)
+eco_trial           37,696  ECO         +29.4     0        +8.4        none      0 (0)      19,677
+                                        (+37.3)            (+9.0)
 ==================  ======  ==========  ========  =======  ==========  ========  =========  ========
 
 The trial placements before any of these runs (trial_n8 and trial_n12) are
@@ -59,18 +63,24 @@ and it is the database of release 1.0. The run hold_recovery stitches the
 scan chains along the tree, lets the hold repair use the kit's hold cells
 and sizes the leaf cells of the SRAMs' interface registers: 1,668 hold
 buffers, 73.9 ps of skew and at least 27.6 ps of SRAM lead. It is the
-database of release 1.1 and the current one.
+database of release 1.1. The run spare_cells lays out the RTL with the
+narrower threshold products and places 1,134 spare cells after global
+placement: 74.8 ps of skew, at least 26.5 ps of SRAM lead and 1,670 hold
+buffers. It is the database of release 1.2 and the current one. The run
+eco_trial is the function-neutral patch of that database by the metal-only
+ECO stage, which routed 16 nets with all others held; its own sign-off run
+passed with no cell added, removed, moved or resized.
 
 The cell counts are those of synthesis. The first two runs used the netlist
 before each line-buffer bank got its own registers in its macro channel, and
 output_entries the netlist after the output entries were changed to load only
 on a push. The runs bank_registers, lead_58_55, output_entries,
-grid_and_stacks, joined_leaves, packed_arrays and hold_recovery were made through make in the project's
+grid_and_stacks, joined_leaves, packed_arrays, hold_recovery, spare_cells and eco_trial were made through make in the project's
 build folder, plain_tree in that folder one stage at a time, and the others in a scratch
 folder with the same scripts. The clock figures of the earlier runs are in
 the record of the clock tree.
 
-Fourteen records go with the table. Trial netlist through placement covers
+Seventeen records go with the table. Trial netlist through placement covers
 trial_n8 and trial_n12, and RTL changes after the first layout gives the
 reasons for the RTL changes. First routed database covers plain_tree
 and its sign-off run. Clock tree structure and SRAM lead covers the runs up to
@@ -82,8 +92,9 @@ tighter tree covers packed_arrays, and Hold buffers recovered and clock
 margin covers hold_recovery with the power and area of both releases. The
 read-port and clock reports of hold_recovery hold the two reports that the
 requirements ask for (those of sram_branches, joined_leaves and
-packed_arrays are kept beside them). Integration trial on
-the views covers the trial level ``cup_pair``.
+packed_arrays are kept beside them). Spare cells covers spare_cells with the power and area of releases 1.1 and
+1.2, and its reports are beside it. ECO trial covers eco_trial. Integration
+trial on the views covers the trial level ``cup_pair``.
 
 .. image:: final_layout.png
-   :alt: routed hold_recovery layout, macros along the north edge
+   :alt: routed spare_cells layout, macros along the north edge

@@ -10,6 +10,48 @@ synthesis and 444 of them flops. The figures below are those of release
 1.1; the trial on the views of release 1.0 (run packed_arrays) is summed up
 at the end.
 
+Release 1.2
+-----------
+
+On the views of release 1.2 (run spare_cells) the trial was laid out again
+with the same flow but for one change, and its full run with ``--record``
+ended SIGNOFF PASS (28 checks passed)::
+
+    PASS  levels       ... hyannis_cup build/signoff/hyannis_cup/report.json says PASS
+    PASS  ir           drop/VDD 1.8821 % (at most 3), 13.2 mV at clkbuf_leaf_23_clk (284.31, 35.91)
+                       drop/VSS 1.7743 % (at most 3), 12.4 mV at _1418_ (286.119, 39.96)
+    SIGNOFF PASS cup_pair: 28 passed; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+The first run failed sign-off's port-buffer check (``1 ports meet logic with
+no buffer or pad between: rst_n``). ``buffer_ports`` gave ``rst_n`` no
+buffer, the placement repair hung two buffers on its net, and the hold repair
+after the tree removed one of them and put ``u_stripe0``'s reset pin on the
+port's net. Every input port now gets a buffer of its own, by hand where
+``buffer_ports`` gives none, held by dont_touch (integration/flow/
+repair_place.tcl). The flow's own slacks were then +28.3, +37.4 and +44.5 ps
+of setup at SS and +6.9, +6.3 and +8.4 ps of hold at FF after the tree, at
+global route and on the final layout.
+
+==========================  =================  =================
+figure                      release 1.1        release 1.2
+==========================  =================  =================
+setup slack, SS             +92.2 ps           +52.7 ps
+hold slack, FF              +5.9 ps            +6.9 ps
+power                       132.99 mW          134.23 mW
+each copy                   65.82 mW           66.38 mW
+top's own cells             1.36 mW            1.47 mW
+drop, VDD and VSS           1.84%, 1.74%       1.88%, 1.77%
+flat, setup and hold        +34.4 ps, +6.2 ps  +30.0 ps, +8.4 ps
+boundaries against flat     within 2.1 ps      within 1.9 ps
+==========================  =================  =================
+
+The worst setup path is now the top's own input ``s1_vout_ready`` into the
+skid registers of its output slice (+52.7 ps), through the port buffer and
+two hold buffers behind it; the run did not compare it path by path with
+release 1.1. Flat timing (``make pair-flat``) passed in both modes, +2,266.2
+ps of setup and +8.4 ps of hold in ``shift``. The sections below give the
+trial's figures of release 1.1 unless they say otherwise.
+
 Stages
 ------
 

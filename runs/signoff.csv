@@ -1,32 +1,32 @@
 name,figure,value
 cup_pair,bench_cycles,21317
-cup_pair,cell_area_um2,310.991
+cup_pair,cell_area_um2,311.779
 cup_pair,core_area_um2,99115.8
 cup_pair,die_area_um2,101868
 cup_pair,excepted_endpoints,32
 cup_pair,exceptions,10
-cup_pair,hold_slack_ns,0.005899
+cup_pair,hold_slack_ns,0.006854
 cup_pair,max_delays_ns,15.888
 cup_pair,period_ns,0.888
-cup_pair,power_mw,132.987
-cup_pair,setup_slack_ns,0.092229
-cup_pair,synth_cells,1359
+cup_pair,power_mw,134.229
+cup_pair,setup_slack_ns,0.052664
+cup_pair,synth_cells,1360
 cup_pair,timed_endpoints,2298
-cup_pair,wire_length_um,20332.3
+cup_pair,wire_length_um,20242.3
 hyannis_cup,bench_cycles,21328
 hyannis_cup,bench_first_output_ns,2351
 hyannis_cup,bench_last_output_ns,16899
 hyannis_cup,bench_pixels_per_kcycle,2000
-hyannis_cup,cell_area_um2,6837.42
+hyannis_cup,cell_area_um2,6989.93
 hyannis_cup,core_area_um2,35395.8
 hyannis_cup,die_area_um2,37084.3
 hyannis_cup,excepted_endpoints,992
 hyannis_cup,exceptions,18
-hyannis_cup,hold_slack_ns,0.010087
+hyannis_cup,hold_slack_ns,0.009029
 hyannis_cup,max_delays_ns,15.888
 hyannis_cup,period_ns,0.888
-hyannis_cup,power_mw,65.815
-hyannis_cup,setup_slack_ns,0.044576
-hyannis_cup,synth_cells,37753
-hyannis_cup,timed_endpoints,41586
-hyannis_cup,wire_length_um,320867
+hyannis_cup,power_mw,66.3796
+hyannis_cup,setup_slack_ns,0.037327
+hyannis_cup,synth_cells,37696
+hyannis_cup,timed_endpoints,41844
+hyannis_cup,wire_length_um,326873
