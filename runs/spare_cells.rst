@@ -20,6 +20,14 @@ scan flops              120    110 on ``clk`` (24 on interface leaves), 10 on
 tie cells               55     one a cluster, with its net held by dont_touch
 ======================  =====  ===================================================
 
+.. image:: spare_cells.png
+   :width: 600
+   :alt: the spare clusters of spare_cells among the macros, every other cell left out
+
+The picture shows the clusters as placed, from a copy of the final DEF with
+every cell but the spares and the macros left out (scripts/spare_picture.py,
+then scripts/layout_image.tcl).
+
 The spare gates and tie cells kept their masters through every repair
 (1,014 held cells), and the flops became sinks of the tree like any other:
 the scan stitch took them into the chains, which are now 1,159 or 1,160
