@@ -815,8 +815,9 @@ its loads, because a fresh synthesis of the new RTL matches the base by
 register names alone. The patch lists the connections that change. The
 ECO stage applies it to the routed and filled database of the release
 without adding, moving or removing a cell, proves the patched netlist equal
-to the patched RTL, routes the changed nets with every other net held as it
-is, and extracts and times the result at every corner. A repair inside the
+to the fix's netlist and RTL with the sign-off command's equivalence
+checks, routes the changed nets with every other net held as it is, and
+extracts and times the result at every corner. A repair inside the
 stage may only take more spares or change metal. The released RTL and
 scripts stay as they are, so make still rebuilds the base database, and the
 fix's RTL and test changes are a patch in eco/ that make applies to a copy.

@@ -189,5 +189,6 @@ threshold products (working RTL)          the whole block         263 and 365
 Every proof ended equivalent (the checker's verdict, with its certificate
 accepted). Between f48c14d^ and f48c14d only the tensor's and the
 classifier's files changed, which the target checks before it proves
-anything, and both modules kept their ports, so the module proofs carry over
+anything (with only the tensor named it stops: ``frozen-equiv: f48c14d
+changes more than cup_tensor``), and both modules kept their ports, so the module proofs carry over
 to the block.

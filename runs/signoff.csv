@@ -30,3 +30,20 @@ hyannis_cup,setup_slack_ns,0.037327
 hyannis_cup,synth_cells,37696
 hyannis_cup,timed_endpoints,41844
 hyannis_cup,wire_length_um,326873
+hyannis_cup_eco_trial,bench_cycles,21328
+hyannis_cup_eco_trial,bench_first_output_ns,2351
+hyannis_cup_eco_trial,bench_last_output_ns,16899
+hyannis_cup_eco_trial,bench_pixels_per_kcycle,2000
+hyannis_cup_eco_trial,cell_area_um2,6989.93
+hyannis_cup_eco_trial,core_area_um2,35395.8
+hyannis_cup_eco_trial,die_area_um2,37084.3
+hyannis_cup_eco_trial,excepted_endpoints,992
+hyannis_cup_eco_trial,exceptions,18
+hyannis_cup_eco_trial,hold_slack_ns,0.009029
+hyannis_cup_eco_trial,max_delays_ns,15.888
+hyannis_cup_eco_trial,period_ns,0.888
+hyannis_cup_eco_trial,power_mw,66.3803
+hyannis_cup_eco_trial,setup_slack_ns,0.037327
+hyannis_cup_eco_trial,synth_cells,37696
+hyannis_cup_eco_trial,timed_endpoints,41846
+hyannis_cup_eco_trial,wire_length_um,326899
