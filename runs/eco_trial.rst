@@ -94,8 +94,14 @@ the scan-shift simulation through all nine chains, the clone's among them.
 ``make eco-selftest ECO=trial`` saw each of the stage's checks fail on its
 faulty input (five bad patches, a moved cell and a moved wire).
 
-The runs with ``--record`` and ``--release`` on the release commit follow in
-runs/spare_cells.rst.
+The next run, with ``--record`` on commit ed83906, ended SIGNOFF PASS (29
+checks passed), and on the release commit 5937999 the runs with
+``--record`` and with ``--release`` ended SIGNOFF PASS (30 checks passed
+with ``--release``), each with the same figures::
+
+    PASS  frozen       9 of 9 items passed
+    PASS  goals        6 of 6 items passed
+    SIGNOFF PASS hyannis_cup_eco_trial: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 What failed on the way
 ----------------------

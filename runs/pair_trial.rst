@@ -14,8 +14,10 @@ Release 1.2
 -----------
 
 On the views of release 1.2 (run spare_cells) the trial was laid out again
-with the same flow but for one change, and its full run with ``--record``
-ended SIGNOFF PASS (28 checks passed)::
+with the same flow but for one change. On the release commit 5937999 its
+full runs with ``--record`` (28 checks passed) and with ``--release`` (29
+passed) ended SIGNOFF PASS after the block's passing runs, with the same
+figures as its first passing run::
 
     PASS  levels       ... hyannis_cup build/signoff/hyannis_cup/report.json says PASS
     PASS  ir           drop/VDD 1.8821 % (at most 3), 13.2 mV at clkbuf_leaf_23_clk (284.31, 35.91)

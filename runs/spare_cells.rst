@@ -60,16 +60,21 @@ too, and passes (9 chains hold all 9,637 scan flops).
 Sign-off
 --------
 
-The full sign-off run on commit 0b2fa55 with ``--record`` ended SIGNOFF PASS
-(29 checks passed, five not applicable)::
+The first full run on commit 0b2fa55 with ``--record`` ended SIGNOFF PASS
+(29 checks passed, five not applicable), and so did every later run, with
+the same figures. On commit 5937999, the release commit, the block's full
+runs with ``--record`` and with ``--release`` (30 checks passed) ended
+SIGNOFF PASS, and so did those of the trial and of the ECO trial's
+configuration (runs/eco_trial.rst, runs/pair_trial.rst)::
 
     PASS  slack        36 of 36 items passed
     PASS  clocks       16 of 16 items passed
     PASS  rtl          7 of 7 items passed
     PASS  ir           2 of 2 items passed
-    SIGNOFF PASS hyannis_cup: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS hyannis_cup: 30 passed; not applicable: frozen, antenna, levels, faults
 
-``make own-checks`` passed every check on the same database.
+``make own-checks`` and ``make own-checks-selftest`` passed on the same
+database.
 
 =================================  =========================  =========================
 figure                             hold_recovery (1.1)        spare_cells (1.2)
