@@ -57,11 +57,21 @@ The stage fails when a patch
 A net that gains or loses a pin counts as changed, also when a pin is
 disconnected and connected back to the same net.
 
-A fix that changes the function also has ``eco/NAME/rtl.patch``, a patch of
-the RTL in the form of ``git diff`` from the repository's root. It is
-applied to a copy of ``rtl/`` and ``design.json``, taken from the work tree
-or, when ``ECO_RTL_REVISION`` is set, from that revision. Without it, the
-copy is the reference as it is.
+A fix that changes the function also has ``eco/NAME/source.patch``, a patch
+in the form of ``git diff`` from the repository's root of the RTL, the
+testbench, the case generators, the model and the documents. It is applied
+to a copy of ``rtl/``, ``tb/``, ``tests/``, ``model/``, ``doc/``,
+``design.json`` and the tables generator, taken from the work tree or, when
+``ECO_RTL_REVISION`` is set, from that revision. The copy's cases are then
+written again by its own generators, and scripts/eco_design.py writes the
+copy's design description with every path from the project's root, each
+bench run pointed at the copy's cases. The copy is synthesized with the
+release's synthesis script and constraints, and that netlist is the
+configuration's netlist. Without a source patch the copy is the release as
+it is, and the configuration's netlist is the release's own synthesis.
+
+The base bench, RTL, scripts and cases stay as they are, so ``make`` still
+rebuilds the release's layout.
 
 Running
 -------
@@ -83,10 +93,40 @@ Variable               Default                             Meaning
 ``ECO_RTL_REVISION``   none, the work tree                 Revision of the reference RTL.
 =====================  ==================================  ==================================
 
-``make eco-selftest ECO=NAME`` runs the patch checks on five faulty patches
-and the layout guard on two faulty copies of the fix's final DEF, once
-``make eco`` has built it. It fails unless each of them fails with its own
-message.
+Further targets read the fix once ``make eco`` has built it.
+
+==============================  ================================================
+Target                          Work
+==============================  ================================================
+``make eco-checks ECO=NAME``    The own clock check and the scan-shift
+                                simulation on the patched layout, and for a fix
+                                of the function ``eco-synth-equiv``.
+``make eco-synth-equiv``        Proves the synthesis of the patched RTL equal
+                                to that RTL with the equivalence checker, so
+                                that the layout's proof against the synthesis
+                                reaches the RTL in full.
+``make eco-endpoints``          Slack at SS and FF at every endpoint that the
+                                fix reaches and through every pin it connects,
+                                on the patched layout and on the base at the
+                                same points (``endpoints/table.txt``).
+``make eco-views``              The fix's Liberty at slow, typical and fast,
+                                each in a session of its own, its LEF, SDC,
+                                netlist, SPEF and GDS, a check that its LEF is
+                                the release's, and each corner's arcs against
+                                the release's views (scripts/compare_arcs.py).
+``make eco-views-commit``       Copies the fix's LEF and Liberty views to
+                                ``eco/NAME/views/``.
+``make eco-selftest``           The patch checks on five faulty patches, the
+                                route step's check on a violation report, and
+                                the layout guard on two faulty copies of the
+                                fix's final DEF. It fails unless each of them
+                                fails with its own message.
+==============================  ================================================
+
+``make eco-synth-equiv-selftest`` proves the release's own synthesis against
+the fix's RTL and fails unless the equivalence checker finds the difference,
+and ``make eco-views-selftest`` runs the LEF check and the strict arc
+comparison on faulty copies of the committed views.
 
 Steps
 -----
@@ -94,6 +134,9 @@ Steps
 =============  ==========================  =============================================
 Step           Session                     Work
 =============  ==========================  =============================================
+source         shell, Python               Copies and patches the sources of the fix,
+                                           writes its cases and its design description,
+                                           and synthesizes its RTL.
 apply          router, base database       Applies and checks the patch, destroys the
                                            wires of the changed nets, writes the patched
                                            database, DEF and netlist.
@@ -179,9 +222,20 @@ proves the patched layout with the sign-off command's equiv and rtl
 checks, which compare it with the netlist of the configuration and with the
 RTL.
 
-For a fix of the function, the configuration names the resynthesized RTL
-as its netlist and the patched copy of the RTL as its design. This has not
-been run yet, because the only patch so far is the function-neutral trial.
+For a fix of the function, the configuration names the synthesis of the
+patched RTL as its netlist and the patched copy as its design. The first
+such fix, ``eco/video_range``, was proved so (runs/video_range.rst). On it
+sign-off's rtl check pairs the Cb elements of the lanes' two signed arrays
+with two unpacked dimensions neither by name nor by function, because its
+reader folds their inner dimension into one word while the layout keeps the
+release's names, so its configuration lists them under ``[[retimed]]`` and
+the registers behind them rest on the check's random runs. The equiv check
+proves the patched layout against the synthesis in full, and
+``eco-synth-equiv`` proves that synthesis against the patched RTL.
 
-The route step's DRC check has not yet been seen to fail on a faulty
-input.
+The route step's check of the router's DRC report fails when a second
+report named by ``ECO_ROUTE_DRC`` holds a violation, which the selftest
+uses. A route that really leaves a violation has not been made: a supply
+shape over a pin stopped the router earlier, with no access point, and a
+route limited to one iteration still ended clean. The kit has no antenna
+rules, so the antenna count cannot fail.

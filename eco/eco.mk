@@ -1,10 +1,10 @@
 # metal-only ECO on the final layout
-.PHONY: eco eco-equiv eco-checks eco-selftest
+.PHONY: eco eco-endpoints eco-source eco-synth-equiv eco-synth-equiv-selftest eco-equiv eco-checks eco-selftest
 
 ECO ?=
 ECO_SOURCE ?= eco/$(ECO)
 ECO_PATCH := $(ECO_SOURCE)/patch.txt
-ECO_RTL_PATCH := $(wildcard $(ECO_SOURCE)/rtl.patch)
+ECO_SOURCE_PATCH := $(wildcard $(ECO_SOURCE)/source.patch)
 ECO_RTL_REVISION ?=
 ECO_BASE_DIR ?= $(BUILD)/flow
 ECO_BASE := $(ECO_BASE_DIR)/14_final
@@ -28,7 +28,7 @@ ECO_STEPS := apply equivalence route splice final shift gds
 
 
 ifeq ($(ECO),)
-eco eco-equiv eco-checks eco-selftest:
+eco eco-endpoints eco-source eco-synth-equiv eco-synth-equiv-selftest eco-equiv eco-checks eco-selftest:
 	@echo "$@ needs ECO=NAME, with the patch in eco/NAME/patch.txt"; exit 1
 else
 
@@ -53,23 +53,73 @@ $(ECO_APPLY_OUTPUTS) &: $(ECO_DIR)/apply.sha256
 	ECO_BASE=$(ECO_BASE).odb ECO_PATCH=$(ECO_PATCH) $(call run_pnr_step,flow/eco_apply.tcl,eco_apply)
 	$(call eco_time,apply)
 
-# RTL of the work tree or of a revision, with the fix's own patch if it has one
+# Sources of the fix: the reference's RTL, bench, cases, model and documents from the work tree or a revision,
+# with the fix's own patch if it has one. The copy's cases are written again by its own generators, and its
+# design description names the copy's files from the project's root, as sign-off reads them.
+ECO_SOURCE_DIRS := rtl tb tests model doc design.json scripts/gen_tables.py
+ECO_SOURCE_DIR := $(ECO_DIR)/source
+ECO_DESIGN := $(if $(ECO_SOURCE_PATCH),$(ECO_DIR)/design.json,design.json)
+
 ifeq ($(ECO_RTL_REVISION),)
-$(ECO_DIR)/rtl.sha256: design.json $(RTL_FILES) $(ECO_RTL_PATCH) FORCE
+$(ECO_DIR)/source.sha256: $(shell git ls-files $(ECO_SOURCE_DIRS)) $(ECO_SOURCE_PATCH) \
+    scripts/eco_design.py FORCE
 	$(call eco_stamp,)
 
-eco_copy_rtl = cp -r rtl design.json $(ECO_DIR)/source/
+eco_copy_source = tar -c $(ECO_SOURCE_DIRS) | tar -x -C $(ECO_SOURCE_DIR)
 else
-$(ECO_DIR)/rtl.sha256: $(ECO_RTL_PATCH) eco/eco.mk FORCE
-	$(call eco_stamp,$(shell git rev-parse $(ECO_RTL_REVISION):rtl $(ECO_RTL_REVISION):design.json))
+$(ECO_DIR)/source.sha256: $(ECO_SOURCE_PATCH) scripts/eco_design.py FORCE
+	$(call eco_stamp,$(shell git rev-parse $(addprefix $(ECO_RTL_REVISION):,$(ECO_SOURCE_DIRS))))
 
-eco_copy_rtl = git archive $(ECO_RTL_REVISION) rtl design.json | tar -x -C $(ECO_DIR)/source
+eco_copy_source = git archive $(ECO_RTL_REVISION) $(ECO_SOURCE_DIRS) | tar -x -C $(ECO_SOURCE_DIR)
 endif
 
-$(ECO_DIR)/source/design.json: $(ECO_DIR)/rtl.sha256
-	rm -rf $(ECO_DIR)/source && mkdir -p $(ECO_DIR)/source
-	$(eco_copy_rtl)
-	$(if $(ECO_RTL_PATCH),patch -d $(ECO_DIR)/source -p1 -i $(abspath $(ECO_RTL_PATCH)))
+$(ECO_SOURCE_DIR)/design.json: $(ECO_DIR)/source.sha256
+	rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR)
+	$(eco_copy_source)
+	$(if $(ECO_SOURCE_PATCH),patch -s -d $(ECO_SOURCE_DIR) -p1 -i $(abspath $(ECO_SOURCE_PATCH)))
+	$(if $(ECO_SOURCE_PATCH),cd $(ECO_SOURCE_DIR) && python3 tests/gen_cases.py && python3 tests/gen_defaults.py)
+	touch $@
+
+$(ECO_DIR)/design.json: $(ECO_SOURCE_DIR)/design.json scripts/eco_design.py
+	python3 scripts/eco_design.py $(ECO_SOURCE_DIR) $@
+
+# A fix of the function is proved against a synthesis of its own RTL, and a neutral one against the release's.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(if $(ECO_SOURCE_PATCH),$(ECO_SYNTH_DIR)/$(TOP).v,$(SYNTH_NETLIST))
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DIR)/source.sha256 $(SDC_FILES) $(TOOLS_DIR)/synth.tcl FORCE
+	$(call eco_stamp,$(SYNTH_VERSION))
+
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha256 $(ECO_SOURCE_DIR)/design.json
+	rm -rf $(ECO_SYNTH_DIR)/stages && mkdir -p $(ECO_SYNTH_DIR)
+	$(call synthesize,$(TOP),$(FUNC_SDC),$(ECO_SYNTH_DIR),$$(python3 scripts/eco_design.py --files $(ECO_SOURCE_DIR)))
+	cat $(ECO_SYNTH_DIR)/counts.rpt
+
+eco-source: $(ECO_DESIGN) $(ECO_SYNTH_NETLIST)
+
+# The synthesis of a fix's RTL is proved equal to that RTL, so that the layout's proof against the synthesis
+# reaches the RTL in full, also where sign-off's rtl check rests on random runs.
+ECO_SYNTH_EQUIV_DIR := $(ECO_DIR)/synth_equiv
+
+$(ECO_SYNTH_EQUIV_DIR)/passed: $(ECO_SYNTH_NETLIST) $(ECO_SOURCE_DIR)/design.json
+	rm -rf $(ECO_SYNTH_EQUIV_DIR) && mkdir -p $(ECO_SYNTH_EQUIV_DIR)/ref
+	$(call write_reference,$(TOP),$(ECO_SYNTH_EQUIV_DIR)/ref,,$$(python3 scripts/eco_design.py --files $(ECO_SOURCE_DIR)))
+	($(call prove_equivalence,$(TOP),$(ECO_SYNTH_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_SYNTH_EQUIV_DIR),clk ring_clk,,)) \
+	    | tee $(ECO_SYNTH_EQUIV_DIR)/proof.log
+	grep -q "Verdict: EQUIVALENT (exit 0)" $(ECO_SYNTH_EQUIV_DIR)/proof.log
+	touch $@
+
+eco-synth-equiv: $(ECO_SYNTH_EQUIV_DIR)/passed
+
+# The same proof of the release's own synthesis against the fix's RTL must find the difference.
+eco-synth-equiv-selftest: $(ECO_SOURCE_DIR)/design.json $(SYNTH_NETLIST)
+	rm -rf $(ECO_SYNTH_EQUIV_DIR)_selftest && mkdir -p $(ECO_SYNTH_EQUIV_DIR)_selftest/ref
+	$(call write_reference,$(TOP),$(ECO_SYNTH_EQUIV_DIR)_selftest/ref,,$$(python3 scripts/eco_design.py --files $(ECO_SOURCE_DIR)))
+	($(call prove_equivalence,$(TOP),$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(ECO_SYNTH_EQUIV_DIR)_selftest,clk ring_clk,,)) \
+	    > $(ECO_SYNTH_EQUIV_DIR)_selftest/proof.log 2>&1 || true
+	if grep -q "Verdict: EQUIVALENT" $(ECO_SYNTH_EQUIV_DIR)_selftest/proof.log; then \
+	    echo "eco: the release's synthesis passed as the fix's"; false; fi
+	grep -m1 "Verdict" $(ECO_SYNTH_EQUIV_DIR)_selftest/proof.log
 
 # The patched layout is proved before it is routed by sign-off's own equivalence checks, against the netlist of
 # the fix's configuration and against the RTL. The equivalence checker gave no answer on final netlists, whose
@@ -78,11 +128,11 @@ ECO_CONFIG := signoff/$(TOP)_eco_$(ECO).toml
 ECO_PROOF_DIR := build/signoff/$(TOP)_eco_$(ECO).patched
 ECO_SIGNOFF_VERSION = $(shell signoff --version)
 
-$(ECO_DIR)/equiv.sha256: $(ECO_DIR)/patched.def $(ECO_DIR)/rtl.sha256 $(ECO_CONFIG) signoff/$(TOP).common.toml FORCE
+$(ECO_DIR)/equiv.sha256: $(ECO_DIR)/patched.def $(ECO_DIR)/source.sha256 $(ECO_CONFIG) signoff/$(TOP).common.toml FORCE
 	@test -f $(ECO_CONFIG) || { echo "no sign-off configuration $(ECO_CONFIG) for the fix"; exit 1; }
-	$(call eco_stamp,$(ECO_SIGNOFF_VERSION),$(SYNTH_NETLIST))
+	$(call eco_stamp,$(ECO_SIGNOFF_VERSION),$(ECO_SYNTH_NETLIST))
 
-$(ECO_DIR)/equiv/passed: $(ECO_DIR)/equiv.sha256 $(ECO_DIR)/source/design.json
+$(ECO_DIR)/equiv/passed: $(ECO_DIR)/equiv.sha256 $(ECO_DESIGN) $(ECO_SYNTH_NETLIST)
 	date +%s > $(ECO_DIR)/equivalence.start
 	rm -rf $(ECO_DIR)/equiv && mkdir -p $(ECO_DIR)/equiv
 	signoff run $(ECO_CONFIG) -j $(ECO_THREADS) --only equiv,rtl -D layout=patched --out $(ECO_PROOF_DIR) \
@@ -142,7 +192,7 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.sha256
 	$(PYTHON_EXE) flow/merge_gds.py $(ECO_DIR)/final.def $@
 	$(call eco_time,gds)
 
-$(ECO_DIR)/run_times.txt: $(ECO_DIR)/final.gds $(ECO_DIR)/timing.txt
+$(ECO_DIR)/run_times.txt: $(ECO_DIR)/final.gds $(ECO_DIR)/timing.txt $(ECO_DIR)/equiv/passed
 	for step in $(ECO_STEPS); do cat $(ECO_DIR)/$$step.seconds 2> /dev/null || echo "$$step not-run"; done | \
 	    awk '{ total += $$2; printf "%-12s %s\n", $$1, $$2 } END { printf "%-12s %d\n", "total", total }' > $@
 
@@ -154,15 +204,36 @@ eco: $(ECO_DIR)/run_times.txt
 
 eco-equiv: $(ECO_DIR)/equiv/passed
 
-# The own clock check and the scan-shift simulation on the patched layout. A fix changes no chain, so the chains
-# are those of the base.
+# The own clock check and the scan-shift simulation on the patched layout, and for a fix of the function the
+# proof of its synthesis against its RTL. A fix changes no chain, so the chains are those of the base.
 eco-checks: $(ECO_DIR)/run_times.txt
 	status=0; \
+	$(if $(ECO_SOURCE_PATCH),$(MAKE) --no-print-directory eco-synth-equiv || status=1;) \
 	$(MAKE) --no-print-directory clock-check CHECK_DEF=$(ECO_DIR)/final.def CHECK_SPEF=$(ECO_DIR)/final.spef \
 	    CHECK_DIR=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_CHAINS=$(ECO_BASE_DIR)/scan_chains.txt \
 	    CHECK_DIR=$(ECO_DIR)/checks || status=1; \
 	exit $$status
+
+# Slack at every endpoint that the fix reaches and through every pin it connects, on the patched layout and on
+# the base at the same points, at both corners in the functional mode.
+ECO_ENDPOINT_DIR := $(ECO_DIR)/endpoints
+
+# $(call eco_endpoints,DEF,SPEF,CORNER,OUT,POINTS)
+eco_endpoints = CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_TREE=1 CHECK_MODE=func CHECK_CORNER=$(3) CHECK_THREADS=2 \
+    CHECK_REPORT=$(4).txt ECO_CHANGED_PINS=$(ECO_DIR)/changed_pins.txt ECO_ENDPOINTS=$(5) \
+    openroad -exit -no_splash -threads 2 scripts/eco_endpoints.tcl > $(4).log 2>&1 || { tail -5 $(4).log; false; }
+
+eco-endpoints: $(ECO_DIR)/run_times.txt scripts/eco_endpoints.tcl scripts/eco_endpoint_table.py
+	rm -rf $(ECO_ENDPOINT_DIR) && mkdir -p $(ECO_ENDPOINT_DIR)
+	$(call eco_endpoints,$(ECO_DIR)/final.def,$(ECO_DIR)/final.spef,SS,$(ECO_ENDPOINT_DIR)/after_SS,) & slow=$$!; \
+	$(call eco_endpoints,$(ECO_DIR)/final.def,$(ECO_DIR)/final.spef,FF,$(ECO_ENDPOINT_DIR)/after_FF,) & fast=$$!; \
+	wait $$slow && wait $$fast
+	awk '{ print $$1 }' $(ECO_ENDPOINT_DIR)/after_SS.txt > $(ECO_ENDPOINT_DIR)/points.txt
+	$(call eco_endpoints,$(ECO_BASE).def,$(ECO_BASE).spef,SS,$(ECO_ENDPOINT_DIR)/before_SS,$(ECO_ENDPOINT_DIR)/points.txt) & slow=$$!; \
+	$(call eco_endpoints,$(ECO_BASE).def,$(ECO_BASE).spef,FF,$(ECO_ENDPOINT_DIR)/before_FF,$(ECO_ENDPOINT_DIR)/points.txt) & fast=$$!; \
+	wait $$slow && wait $$fast
+	python3 scripts/eco_endpoint_table.py $(ECO_ENDPOINT_DIR) | tee $(ECO_ENDPOINT_DIR)/table.txt
 
 # Each check of the stage runs once on a faulty input and must fail there with the expected message. The
 # faulty patches name only an SRAM's pins, which every release holds.
@@ -197,6 +268,15 @@ eco-selftest:
 	if python3 flow/eco_splice.py check $(ECO_BASE).def $(ECO_SELFTEST_DIR)/moved_wire.def $(ECO_DIR)/changed_nets.txt \
 	    > $(ECO_SELFTEST_DIR)/moved_wire.log 2>&1; then echo "eco: the guard passed a moved wire"; false; fi
 	grep -m1 'FAIL .*net .* differs' $(ECO_SELFTEST_DIR)/moved_wire.log
+	# The route runs on the fix's patched DEF and passes the router's own report first, so the message must name
+	# the report with a violation that the selftest wrote.
+	ln -s $(abspath $(ECO_DIR))/patched.def $(abspath $(ECO_DIR))/changed_nets.txt $(ECO_SELFTEST_DIR)/
+	printf '%s\n' 'violation type: Short' '  srcs: net:eco_selftest_a net:eco_selftest_b' \
+	    '  bbox = ( 1.000, 1.000 ) - ( 1.018, 1.018 ) on Layer M2' > $(ECO_SELFTEST_DIR)/dirty_drc.rpt
+	if ECO_ROUTE_DRC=$(ECO_SELFTEST_DIR)/dirty_drc.rpt $(call run_pnr_step,flow/eco_route.tcl,dirty_route) \
+	    > /dev/null 2>&1; then echo "eco: the route check passed a report with violations"; false; fi
+	grep -m1 'the route leaves violations, see .*/dirty_drc.rpt' $(ECO_SELFTEST_DIR)/dirty_route.log
 	@echo "eco-selftest: every check failed on its faulty input"
 
 endif
+include eco/views.mk

@@ -65,8 +65,16 @@ detailed_route \
     -output_drc $drc_report \
     -droute_end_iter $route_iterations \
     -verbose 1
-if {![file exists $drc_report] || [file size $drc_report] > 0} {
-    error "eco: the route leaves violations, see $drc_report"
+# A report named by ECO_ROUTE_DRC must be empty as well. It lets the selftest see this check fail on a report
+# with violations, and it never stands in for the router's own report.
+set drc_reports [list $drc_report]
+if {[info exists ::env(ECO_ROUTE_DRC)] && $::env(ECO_ROUTE_DRC) ne ""} {
+    lappend drc_reports $::env(ECO_ROUTE_DRC)
+}
+foreach report $drc_reports {
+    if {![file exists $report] || [file size $report] > 0} {
+        error "eco: the route leaves violations, see $report"
+    }
 }
 set antenna_count [check_antennas -report_file $results_dir/route_antennas.rpt]
 if {$antenna_count != 0} {
