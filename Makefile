@@ -214,13 +214,13 @@ pair-ci: views
 # Both levels are built and signed off, the trial after the block, whose passing run it needs, and each ECO of
 # the release is built on the block's layout and signed off with its own configuration. The own checks, the
 # ECOs and the trial run even when the block's run fails, and any failure fails the target.
-ECOS := trial
+ECOS := trial video_range
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	for eco in $(ECOS); do \
-	    $(MAKE) --no-print-directory eco eco-checks ECO=$$eco || status=1; \
+	    $(MAKE) --no-print-directory eco eco-checks eco-views ECO=$$eco || status=1; \
 	    signoff run signoff/$(TOP)_eco_$$eco.toml -j $(SIGNOFF_CORES) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory pair-final pair-flat || status=1; \

@@ -1,0 +1,57 @@
+include = ["signoff/hyannis_cup.limits.toml", "signoff/hyannis_cup.common.toml"]
+design = "build/hyannis_cup/eco/video_range/design.json"
+
+# The ECO stage proves the patched layout before it routes it, with layout = "patched".
+[vars]
+layout = "final"
+
+# The fix changes the function, so its netlist is a synthesis of the patched RTL.
+[files]
+synth = "build/hyannis_cup/eco/video_range/synth/hyannis_cup.v"
+def = "build/hyannis_cup/eco/video_range/$layout.def"
+gds = "build/hyannis_cup/eco/video_range/final.gds"
+
+# hand-off views of the derivative, committed beside the fix and built again by make eco-views
+[[rebuilt]]
+committed = "eco/video_range/views/hyannis_cup.lef"
+built = "build/hyannis_cup/eco/video_range/views/hyannis_cup.lef"
+
+[[rebuilt]]
+committed = "eco/video_range/views/hyannis_cup_*.lib"
+built = "build/hyannis_cup/eco/video_range/views/hyannis_cup_*.lib"
+
+[frozen]
+start = "build/hyannis_cup/flow/14_final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["M8", "M9"]
+reason = "a fix after tape-out may change only the metal and via layers, and the grid on M8 and M9 is not touched"
+
+# the spare flop that holds holding bit 169
+[[crossing]]
+scheme = "qualified"
+from = ["spare_x189y013_flop_ring_clk_0"]
+reason = "the core reads the holding register only while the synchronized request is high and the acknowledge is low"
+
+# The layout keeps release 1.2's names for these arrays, and the check's RTL reader folds their inner unpacked
+# dimension into one word. On the derivative it pairs the Cb elements' upper bits neither by name nor by function,
+# so the registers behind them rest on its random runs. equiv proves the layout against the synthesis of the same
+# RTL in full.
+[[retimed]]
+registers = ["u_lane*.mix_high[0]*", "u_lane*.isotropic[0]*"]
+reason = "the rtl check's reader names the Cb elements of the lanes' two-dimensional signed arrays apart from the layout"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
