@@ -484,3 +484,52 @@ command's help on ECOs, frozen and equivalence.
      - minor
      - The trial makes the spare flop a clone of a free-running register.
      - the ECO trial's equivalence proof
+
+Release 1.3 review
+------------------
+
+The plan's section on release 1.3 (video-range chroma, made in metal only)
+was read once when it was added, against the landed RTL of the ring, the
+configuration, the lanes and the output stage, the specification's pipeline
+and spare cells, and the sign-off command's help on equivalence, frozen and
+crossings. Ordinary operation, resets of either domain, stalls, the crossing
+and the spare budget were worked through, and one serious fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - VR-1
+     - With frame A at 0 and frame B at 1 back to back, B's first pair (Cb
+       of 1000 before the clip) enters the lanes' cycle-22 registers at the
+       edge at which the clip's copy must change. A copy loaded by the
+       output stage's start-of-frame flag changes one edge late and lets
+       1000 out where 960 is due. Lane 1's tags are unread in release 1.2
+       and removed by synthesis, so a copy keyed on them needs three more
+       flops and registers that the layout lacks.
+     - serious
+     - One copy for both lanes, loaded by lane 0's cycle-21 start-of-frame
+       tag with the lanes' stage enable, and the patched RTL written the
+       same way.
+     - the derivative's back-to-back case, and equivalence of the patched
+       layout with a synthesis of the patched RTL (run video_range)
+   * - VR-2
+     - A host that still shifts 173 bits puts every field a bit low and
+       takes the top bit of gain_cr for the new field.
+     - minor
+     - The derivative's interface tables and integration notes give the
+       174-bit chain (348 bits through two copies in series).
+     - the derivative's chain read-back case
+   * - VR-3
+     - A select on every result bit would use more AO22 cells than the
+       nearby clusters hold.
+     - minor
+     - Bits 9 to 7 need no change and bit 6 is an OR, so the clip takes
+       15 gates a value, most of them two-input ORs on the registers'
+       inverted outputs.
+     - the spare map of run video_range
