@@ -825,6 +825,11 @@ Each fix has its own sign-off configuration with the block's limits and a
 frozen table that keeps the base layers, the placement, the clock tree, the
 pins and their order, the outline and the ports.
 
+Release 1.3 is such a fix of release 1.2. It adds the field ``video_range``
+at bit 173 of a 174-bit chain, which clips the output chroma to 64 to 960,
+and its own specification, interface tables and integration notes are part
+of its patch (eco/video_range). This document describes release 1.2.
+
 RTL freeze
 ----------
 

@@ -128,9 +128,11 @@ ECO_CONFIG := signoff/$(TOP)_eco_$(ECO).toml
 ECO_PROOF_DIR := build/signoff/$(TOP)_eco_$(ECO).patched
 ECO_SIGNOFF_VERSION = $(shell signoff --version)
 
-$(ECO_DIR)/equiv.sha256: $(ECO_DIR)/patched.def $(ECO_DIR)/source.sha256 $(ECO_CONFIG) signoff/$(TOP).common.toml FORCE
+# The proof is keyed on the copy's RTL alone, so that a change of the fix's bench or documents does not repeat it.
+$(ECO_DIR)/equiv.sha256: $(ECO_DIR)/patched.def $(ECO_SOURCE_DIR)/design.json $(ECO_CONFIG) signoff/$(TOP).common.toml \
+    FORCE
 	@test -f $(ECO_CONFIG) || { echo "no sign-off configuration $(ECO_CONFIG) for the fix"; exit 1; }
-	$(call eco_stamp,$(ECO_SIGNOFF_VERSION),$(ECO_SYNTH_NETLIST))
+	$(call eco_stamp,$(ECO_SIGNOFF_VERSION),$(ECO_SYNTH_NETLIST) $$(python3 scripts/eco_design.py --files $(ECO_SOURCE_DIR)))
 
 $(ECO_DIR)/equiv/passed: $(ECO_DIR)/equiv.sha256 $(ECO_DESIGN) $(ECO_SYNTH_NETLIST)
 	date +%s > $(ECO_DIR)/equivalence.start

@@ -39,6 +39,8 @@ spare_cells         37,696  GDS         +29.4     0        +8.4        7        
                                         (+37.3)            (+9.0)
 eco_trial           37,696  ECO         +29.4     0        +8.4        none      0 (0)      19,677
                                         (+37.3)            (+9.0)
+video_range         37,901  ECO         +29.4     0        +8.4        none      0 (0)      19,677
+                                        (+37.3)            (+9.0)
 ==================  ======  ==========  ========  =======  ==========  ========  =========  ========
 
 The trial placements before any of these runs (trial_n8 and trial_n12) are
@@ -69,18 +71,22 @@ placement: 74.8 ps of skew, at least 26.5 ps of SRAM lead and 1,670 hold
 buffers. It is the database of release 1.2 and the current one. The run
 eco_trial is the function-neutral patch of that database by the metal-only
 ECO stage, which routed 16 nets with all others held; its own sign-off run
-passed with no cell added, removed, moved or resized.
+passed with no cell added, removed, moved or resized. The run video_range is
+release 1.3, the video-range fix made of 80 spares on that database, with
+143 nets routed and the same frozen result. Its cell count is the synthesis
+of the patched RTL, which its proof compares with, while its layout holds
+release 1.2's cells.
 
 The cell counts are those of synthesis. The first two runs used the netlist
 before each line-buffer bank got its own registers in its macro channel, and
 output_entries the netlist after the output entries were changed to load only
 on a push. The runs bank_registers, lead_58_55, output_entries,
-grid_and_stacks, joined_leaves, packed_arrays, hold_recovery, spare_cells and eco_trial were made through make in the project's
+grid_and_stacks, joined_leaves, packed_arrays, hold_recovery, spare_cells, eco_trial and video_range were made through make in the project's
 build folder, plain_tree in that folder one stage at a time, and the others in a scratch
 folder with the same scripts. The clock figures of the earlier runs are in
 the record of the clock tree.
 
-Seventeen records go with the table. Trial netlist through placement covers
+Eighteen records go with the table. Trial netlist through placement covers
 trial_n8 and trial_n12, and RTL changes after the first layout gives the
 reasons for the RTL changes. First routed database covers plain_tree
 and its sign-off run. Clock tree structure and SRAM lead covers the runs up to
@@ -93,7 +99,7 @@ margin covers hold_recovery with the power and area of both releases. The
 read-port and clock reports of hold_recovery hold the two reports that the
 requirements ask for (those of sram_branches, joined_leaves and
 packed_arrays are kept beside them). Spare cells covers spare_cells with the power and area of releases 1.1 and
-1.2, and its reports are beside it. ECO trial covers eco_trial. Integration
+1.2, and its reports are beside it. ECO trial covers eco_trial, and Video-range fix covers video_range. Integration
 trial on the views covers the trial level ``cup_pair``.
 
 .. image:: final_layout.png

@@ -1,0 +1,225 @@
+Video-range fix
+===============
+
+Run video_range builds release 1.3, the video-range chroma of
+eco/video_range/README.rst, as a metal-only ECO on the routed, filled
+database of release 1.2 (run spare_cells). ``make eco ECO=video_range``
+builds it from the committed files. The base layers are release 1.2's:
+``make final`` on this commit still writes release 1.2's final DEF, whose
+SHA-256 is ``337e1ac0dadc1d905cadff3288dc18987ca5426821f4f091bb1506e5b640ca90``
+both from release 1.2's commit 5937999 and from this one, and the fix's
+frozen check finds no cell added, removed, moved or resized.
+
+Before the patch
+----------------
+
+The base layout was timed at the points of change (scripts/eco_endpoints.tcl
+and the base runs of ``make eco-endpoints``), in ``func`` on the extracted
+layout, as the worst slack of any path through the pins:
+
+===============================================  ============  ===========
+point                                            setup, SS     hold, FF
+===============================================  ============  ===========
+QN of lane 0's Cb and Cr registers (cycle 22)    +612.8 ps     +23.3 ps
+QN of lane 1's Cb and Cr registers               +598.4 ps     +26.3 ps
+output stage inputs from those registers         +598.4 ps     +26.3 ps
+QN of the stream registers, to the lanes'        +280.2 ps     +13.5 ps
+setting registers
+QN of lane 0's start-of-frame tag, cycle 21      +475.9 ps     +15.7 ps
+===============================================  ============  ===========
+
+The clip therefore had about 600 ps to spend. The spares within one cluster
+pitch (22 um, centre to centre) of each point of change, on the base layout:
+
+=====================  ===============  ===================================  =====  =====
+point                  place (um)       clusters, distance (um)              gates  flops
+=====================  ===============  ===================================  =====  =====
+ring chain bit 172     (186.5, 3.0)     x189y013 12                          17     4
+holding bit 168        (202.2, 4.9)     x211y013 17, x189y013 21             34     8
+core bit 168           (202.4, 7.0)     x211y013 15, x189y013 20,            51     10
+                                        x200y024 20
+stream bit 139         (209.5, 9.4)     x211y013 5                           17     4
+lane 0 chroma          (203.5, 37.0)    x211y035 9, x200y046 13,             68     8
+                                        x189y035 16, x200y024 16
+lane 1 chroma          (184.6, 20.8)    x178y024 10, x189y013 12,            68     10
+                                        x200y024 19, x189y035 19
+output stage loads     (234.8, 30.2)    x233y035 7, x233y013 19,             51     6
+                                        x222y024 20
+=====================  ===============  ===================================  =====  =====
+
+The ring, the configuration registers, the lanes' output registers and the
+output stage all lie in the southeast corner of the block, within 50 um of
+each other, so the whole fix draws on eleven clusters there.
+
+The fix
+-------
+
+eco/video_range/map_spares.py writes the fix against release 1.2's netlist
+and maps it with scripts/spare_map.py: each gate takes the free spare that
+can carry its function with the least summed distance to its inputs and
+loads, and three passes move each gate again once its neighbours are
+placed. An AO22 or OA22 with paired inputs serves as a two-input AND or OR,
+a NAND2 or NOR2 with tied inputs as an inverter, and such a stand-in costs
+4 um more so that the cells only it can carry stay free. The spare map
+(eco/video_range/spare_map.txt) lists each gate and flop with its cluster,
+its number of loads and its mean and farthest distance from them.
+
+==================  =====  =====  =============================================
+part                gates  flops  clusters
+==================  =====  =====  =============================================
+ring                4      2      x189y013
+configuration       6      2      x211y013 (5), x200y024 (2), x189y013 (1)
+clip copy           5      1      x200y024
+clip, lane 0        30            x211y035 (11), x222y024 (7), x233y035 (5),
+                                  x200y024 (3), x233y013 (3), x178y024 (1)
+clip, lane 1        30            x178y024 (7), x211y013 (5), x200y046 (5),
+                                  x222y046 (4), x233y013 (3), x189y013 (2),
+                                  x189y035 (2), x200y024 (2)
+==================  =====  =====  =============================================
+
+The mean distance from a gate to its loads is 16.6 um, and the farthest
+load is 68.6 um away (the clear signal of lane 0's Cr in x178y024, which
+feeds six ORs towards the output stage). The clusters near the output stage
+hold four gates each that can serve as an OR, so the 24 ORs of bits 5 to 0
+spread over eight clusters. 80 of the 1,134 spares are in use and 1,054 stay
+free, among them every spare outside these eleven clusters.
+
+The patch touches 376 pins and changes 143 nets, and holds the other 46,206.
+
+Proof
+-----
+
+The stage proves the patched DEF before it routes it, with sign-off's own
+checks on the fix's configuration (``--only equiv,rtl -D layout=patched``):
+
+- equiv, against the synthesis of the patched RTL (37,909 cells, 9,530
+  flops): 6 of 6 items, 66 of 66 outputs and 9,576 of 9,576 registers'
+  next states proved, in 59 s. The five spare flops pair with
+  ``u_ring.chain[173]``, ``u_ring.holding[169]``,
+  ``u_config.core_config[169]``, ``u_config.stream_config[147]`` and
+  ``u_range_clip.narrow``.
+- rtl, against the patched RTL: 7 of 7 items, with 797 of 29,702 compare
+  points on 64 random runs of 20,000 cycles and no difference (428 s).
+
+The first proof failed the rtl check: ``u_lane0.chroma[0]`` to ``[9]`` and
+the same registers of lane 1 were unmatched, through 80 registers of each
+design with no partner, the Cb elements' upper bits of the lanes' arrays
+``mix_high`` and ``isotropic``, which are signed and have two unpacked
+dimensions. The check's reader names them by a folded word
+(``u_lane0.mix_high[0][74]``), the layout by element and bit
+(``u_lane0.mix_high[0][7][18]``), and on release 1.2 the check paired them
+by function while on the derivative it did not. The configuration now lists
+those RTL registers under ``[[retimed]]``, so what they feed rests on the
+random runs. To prove the whole path, ``make eco-synth-equiv`` proves the
+synthesis of the patched RTL equal to the patched RTL with the equivalence
+checker (EQUIVALENT, 33 s), and the same proof of release 1.2's synthesis
+against the patched RTL finds the difference (NOT-EQUIVALENT, ``make
+eco-synth-equiv-selftest``). With equiv's full proof of the layout against
+that synthesis, the patched layout is proved equal to the patched RTL.
+
+Steps and run time
+------------------
+
+=============  ======  ===================================================
+step           s       result
+=============  ======  ===================================================
+apply          3       376 pins moved, no cell changed
+equivalence    436     equiv (59 s) and rtl (423 s) on the patched DEF,
+                       both passed
+route          9       46,206 nets held with 813,457 shapes, 143 routed,
+                       no router violation
+splice         9       every net but the 143 exactly as in the base DEF
+final          15      extraction and timing, functional mode
+shift          8       timing, shift mode
+gds            12      merged GDS
+total          492
+=============  ======  ===================================================
+
+The derivative's sources, cases and synthesis take 11 s before these steps.
+
+Timing
+------
+
+The flow's own timing of the patched, extracted layout is the base's: +29.4
+ps of setup at SS and +8.4 ps of hold at FF in ``func``, and +2,594.7 ps and
++8.4 ps in ``shift``. ``make eco-endpoints ECO=video_range`` times the 90
+endpoints that the fix reaches and the 301 input pins it connects, on the
+patched layout and on the base at the same points (worst slack of any path
+through each, ps):
+
+===================================  =====  ====================  ==================
+point                                count  setup at SS           hold at FF
+===================================  =====  ====================  ==================
+output stage inputs, bit 6           12     +606.0 to +419.3      +28.3 to +35.3
+output stage inputs, bits 5 to 0     72     +598.4 to +304.2      +26.3 to +27.0
+``u_output.entry`` data inputs       84     +138.2 to +139.2      +25.6 to +25.6
+chain bit 172 (``u_ring.chain``)     1      +4,651.7 to +4,645.6  +35.7 to +42.5
+chain bit 173, spare flop            1      tied, then +4,633.7   tied, then +34.5
+holding bit 169, spare flop          1      tied, then +4,688.3   tied, then +52.0
+core bit 169, spare flop             1      tied, then +274.0     tied, then +49.8
+stream bit 147, spare flop           1      tied, then +358.7     tied, then +49.9
+clip copy, spare flop                1      tied, then +255.4     tied, then +40.7
+===================================  =====  ====================  ==================
+
+The clip costs about 300 ps of the 600 ps at the output stage's inputs. It is
+four gates deep, of x1 spares driving wires of up to 68 um. The worst path
+runs from ``u_lane1.chroma[17]`` through the NAND2 and NOR2 of its value's
+below-64 term and the AO22 of its clear signal, which drives six ORs, to an
+OR and the output stage (+304.2 ps). From the clip copy the worst path
+leaves +387.5 ps. The output skid buffer's registers keep their worst
+path elsewhere, so their slack does not move. Hold improves at every pin
+that the clip now precedes. No repair was needed, and no spare beyond the
+fix's own was used.
+
+Own checks on the patched layout
+--------------------------------
+
+``make eco-checks ECO=video_range`` passes. The own clock check gives the
+base's figures, skew 74.8 ps and insertion 281.0 ps at SS and the least
+SRAM lead of 26.5 ps at FF (bank 2 wide), with 9,285 sinks on ``clk`` and
+368 on ``ring_clk`` as before. The scan-shift simulation passes every chain
+at the base's lengths, 1,159 or 1,160 flops on ``clk`` and 362 on
+``ring_clk``. ``eco-synth-equiv`` passes as above.
+
+Hand-off views
+--------------
+
+``make eco-views ECO=video_range`` writes the derivative's Liberty at slow,
+typical and fast, each in a session of its own, its LEF, SDC, netlist,
+SPEF and GDS from the patched layout. The LEF equals release 1.2's but for
+its generator line and the order of its supply pins, which a database read
+from DEF lists first. scripts/compare_arcs.py finds the same 136 pins and
+273 arcs at every corner as in release 1.2's views. The largest change is
+the setup constraint of ``ring_shift`` to ``ring_clk`` (+3.09 ps slow,
+-1.54 ps typical, -2.30 ps fast), whose select nets now drive the new
+chain bit too; the video outputs move by 0.9 ps at most and ``ring_in`` by
+0.9 ps. The LEF and the three Liberty views are committed in
+eco/video_range/views and held by the configuration's ``[[rebuilt]]``
+entries.
+
+Power and area by class
+-----------------------
+
+From the patched layout and sign-off's instance power file of the fix's
+configuration, with the fix's changed pins (scripts/cell_classes.py
+``--changed-pins``): the 80 spares that the fix put to use count as logic
+(75) and as flops (5), and the rest stay spares. Power at the workload at TT
+in mW, against release 1.2 (runs/spare_cells.rst):
+
+==================  ======  ==========  ======  ======  ==========  ======
+class               1.3     1.3 area    1.3     1.2     1.2 area    1.2
+                    cells   (um2)       mW      cells   (um2)       mW
+==================  ======  ==========  ======  ======  ==========  ======
+logic               27,752  2,816.6     3.533   27,677  2,808.7     3.517
+flops               9,530   3,478.5     14.229  9,525   3,476.7     14.241
+clock tree          902     220.9       7.440   902     220.9       7.439
+hold buffers        1,670   130.7       0.155   1,670   130.7       0.156
+repair buffers      2,042   208.1       1.036   2,042   208.1       1.038
+taps                3,779   110.2       0.000   3,779   110.2       0.000
+spares              1,054   135.1       0.148   1,134   144.8       0.152
+standard cells      46,729  7,100.1     26.541  46,729  7,100.1     26.542
+==================  ======  ==========  ======  ======  ==========  ======
+
+The workload runs with the field at 0, so the clip's gates barely switch and
+the block draws 66.38 mW as before (macros 39.84 mW, an estimate). The
+cells are release 1.2's, so the area is too.
