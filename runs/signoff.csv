@@ -47,3 +47,20 @@ hyannis_cup_eco_trial,setup_slack_ns,0.037327
 hyannis_cup_eco_trial,synth_cells,37696
 hyannis_cup_eco_trial,timed_endpoints,41846
 hyannis_cup_eco_trial,wire_length_um,326899
+hyannis_cup_eco_video_range,bench_cycles,21351
+hyannis_cup_eco_video_range,bench_first_output_ns,2360
+hyannis_cup_eco_video_range,bench_last_output_ns,16908
+hyannis_cup_eco_video_range,bench_pixels_per_kcycle,2000
+hyannis_cup_eco_video_range,cell_area_um2,6989.93
+hyannis_cup_eco_video_range,core_area_um2,35395.8
+hyannis_cup_eco_video_range,die_area_um2,37084.3
+hyannis_cup_eco_video_range,excepted_endpoints,996
+hyannis_cup_eco_video_range,exceptions,18
+hyannis_cup_eco_video_range,hold_slack_ns,0.009
+hyannis_cup_eco_video_range,max_delays_ns,15.888
+hyannis_cup_eco_video_range,period_ns,0.888
+hyannis_cup_eco_video_range,power_mw,66.3788
+hyannis_cup_eco_video_range,setup_slack_ns,0.037327
+hyannis_cup_eco_video_range,synth_cells,37901
+hyannis_cup_eco_video_range,timed_endpoints,41854
+hyannis_cup_eco_video_range,wire_length_um,328665

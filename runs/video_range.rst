@@ -86,6 +86,17 @@ free, among them every spare outside these eleven clusters.
 
 The patch touches 376 pins and changes 143 nets, and holds the other 46,206.
 
+.. image:: video_range.png
+   :width: 600
+   :alt: the nets of the fix and the cells on them among the macros, every other cell and net left out
+
+The picture shows the 143 changed nets as routed and the cells on them,
+from a copy of the fix's final DEF with every other cell and net left out
+(scripts/eco_picture.py, then scripts/layout_image.tcl). The tie nets of
+the eleven clusters count as changed, so every spare of those clusters is
+drawn. The long wire to the west is ``ring_in``'s, from its port buffer to
+the new chain bit, as it ran to bit 172 before.
+
 Proof
 -----
 
@@ -223,3 +234,81 @@ standard cells      46,729  7,100.1     26.541  46,729  7,100.1     26.542
 The workload runs with the field at 0, so the clip's gates barely switch and
 the block draws 66.38 mW as before (macros 39.84 mW, an estimate). The
 cells are release 1.2's, so the area is too.
+
+Sign-off
+--------
+
+The full run of the fix's configuration (signoff/hyannis_cup_eco_video_range.toml)
+before the first record passed 30 checks and failed only the record, which
+had no row for it. With ``--record`` it ended SIGNOFF PASS with 30 checks
+passed (antenna, levels and faults not applicable). Lines from that run:
+
+::
+
+    PASS  frozen       9 of 9 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+        note: the deck ran on 80 of the die's 400 windows; --seed draws others
+    ir drop/VDD 1.7523 % (at most 3), 12.3 mV at u_linebuf.u_bank[0].u_narrow.u_ram
+    ir drop/VSS 1.5741 % (at most 3), 11 mV at u_linebuf.u_bank[0].u_narrow.u_ram
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=143
+             setup_slack_ns=0.037327 hold_slack_ns=0.009 power_mw=66.379
+             lines_percent=99.72 branches_percent=98.87 mutants_percent=100 control_mutants_percent=90
+
+Release 1.3 rebuilds from commit 495cd8f. On its sources the eight full
+runs of the release ended SIGNOFF PASS: the block with ``--record`` (29
+checks passed) and ``--release`` (30), the derivative's configuration with
+``--record`` (30) and ``--release`` (31), the ECO trial's configuration with
+``--record`` (29) and ``--release`` (30), and the trial ``cup_pair`` with
+``--record`` (28) and ``--release`` (29). The block's run with
+``--record`` started at commit 0b6aac9, whose sources differ from 495cd8f's
+only in tools/README.rst. On the same databases ``make own-checks``, ``make
+pair-flat``, ``make eco-checks``, ``make eco-selftest`` for both fixes,
+``make eco-views-selftest`` and ``make eco-synth-equiv-selftest`` passed.
+The trial's first run with ``--record`` failed its levels check (below) and
+was made again.
+
+The frozen check finds 0 changes in each of its nine items (base layers,
+placement, clock tree, pins, pin order, outline, ports, M8 and M9). The
+crossings check takes the spare holding bit as qualified, by the
+configuration's entry. The derivative's bench passed its 12 runs in 2.1 s
+of simulation, with lines and branches covered as in release 1.2 (99.72%,
+98.87%, every miss in ``cup_input``), 30 of 30 mutants and 18 of 20 control
+mutants caught. The two control survivors are release 1.2's (the stream
+load inverted, bank 3's macro enable ignoring ``advance``). A second draw
+(``--seed 2``) caught 28 of 30, two proved to change no output, and 19 of
+20 control mutants, one set aside; its three survivors lie in release
+1.2's logic (the classifier's ``!test``, bank 1's ``held_luma[144]``, bank
+3's ``read_pending``) and are weaknesses of the base bench. The three
+mutants drawn in the new logic over both draws were caught, and 16 of 17
+mutants made by hand in the new logic were caught; the survivor, the stream
+bit reset to 1, changes no output, because the stream bit is always loaded
+before a frame's first pixel.
+
+What failed on the way
+----------------------
+
+- The first proof failed sign-off's rtl check on the lanes' Cb registers,
+  as described under Proof, and the second passed with the
+  ``[[retimed]]`` entry.
+- The first script for the endpoint report used a fan-out command that the
+  timer of this flow lacks, and now walks the database from the changed
+  pins to register inputs.
+- The trial's first run with ``--record`` failed its levels check: the GDS
+  merge had run again in this checkout, because the merge script was newer
+  than the GDS, and the merged GDS differs by its date, so the trial's copy
+  of the block's GDS (the views) matched only an older failed run. ``make
+  views`` and ``make pair-final`` took the new GDS.
+
+Not checked
+-----------
+
+The kit's DRC deck saw 80 of the 400 windows of the patched layout. No
+simulation shifts 173 bits into the derivative. The route step's DRC check
+was seen failing on a violation report, not on a route that really left a
+violation. The derivative's copy of the four-state check's bench and of the
+datapath unit bench still assume the 173-bit chain and were not run.
