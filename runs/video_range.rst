@@ -259,14 +259,16 @@ passed (antenna, levels and faults not applicable). Lines from that run:
              setup_slack_ns=0.037327 hold_slack_ns=0.009 power_mw=66.379
              lines_percent=99.72 branches_percent=98.87 mutants_percent=100 control_mutants_percent=90
 
-Release 1.3 rebuilds from commit 495cd8f. On its sources the eight full
-runs of the release ended SIGNOFF PASS: the block with ``--record`` (29
+Release 1.3 rebuilds from commit be453ec. Its sources are those of commit
+495cd8f with the rows of runs/signoff.csv that the runs with ``--record``
+wrote, which the runs with ``--release`` read. On them the eight full runs
+of the release ended SIGNOFF PASS: the block with ``--record`` (29
 checks passed) and ``--release`` (30), the derivative's configuration with
 ``--record`` (30) and ``--release`` (31), the ECO trial's configuration with
 ``--record`` (29) and ``--release`` (30), and the trial ``cup_pair`` with
 ``--record`` (28) and ``--release`` (29). The block's run with
 ``--record`` started at commit 0b6aac9, whose sources differ from 495cd8f's
-only in tools/README.rst. On the same databases ``make own-checks``, ``make
+only in tools/README.rst, and every run's inputs were the same files. On the same databases ``make own-checks``, ``make
 pair-flat``, ``make eco-checks``, ``make eco-selftest`` for both fixes,
 ``make eco-views-selftest`` and ``make eco-synth-equiv-selftest`` passed.
 The trial's first run with ``--record`` failed its levels check (below) and
