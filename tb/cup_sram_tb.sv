@@ -66,8 +66,8 @@ module cup_sram_tb;
     @(negedge clk);
 
     for (int round = 0; round < 4; round++) begin
-      logic [7:0] where = 8'(round * 85 + 3);
-      logic [7:0] other = where ^ 8'h5a;
+      automatic logic [7:0] where = 8'(round * 85 + 3);
+      automatic logic [7:0] other = where ^ 8'h5a;
       first = pattern();
       second = pattern();
       third = pattern();
