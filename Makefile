@@ -268,9 +268,11 @@ scan-shift: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS) tb/cup_scan_tb.sv scri
 	$(call simulate,cup_scan_tb,$(CELL_MODELS) $(MACRO_MODEL_FILES) $(SCAN_NETLIST) tb/cup_scan_tb.sv,$(CHECK_DIR)/scan,SCAN SHIFT PASS)
 	grep '^chain' $(CHECK_DIR)/scan/sim.log
 
-xcheck: $(CELL_MODELS) $(RTL_FILES) $(MACRO_MODEL_FILES) tb/cup_xcheck_tb.sv
+XCHECK_TB ?= tb/cup_xcheck_tb.sv
+
+xcheck: $(CELL_MODELS) $(RTL_FILES) $(MACRO_MODEL_FILES) $(XCHECK_TB)
 	rm -rf $(CHECK_DIR)/xcheck && mkdir -p $(CHECK_DIR)/xcheck
-	$(call simulate,cup_xcheck_tb,$(CELL_MODELS) $(MACRO_MODEL_FILES) $(RTL_FILES) tb/cup_xcheck_tb.sv,$(CHECK_DIR)/xcheck,XCHECK PASS)
+	$(call simulate,cup_xcheck_tb,$(CELL_MODELS) $(MACRO_MODEL_FILES) $(RTL_FILES) $(XCHECK_TB),$(CHECK_DIR)/xcheck,XCHECK PASS)
 	grep '^xcheck' $(CHECK_DIR)/xcheck/sim.log
 
 clock-check: $(CHECK_DEF) $(CHECK_SPEF) scripts/check_clocks.tcl scripts/open_layout.tcl

@@ -1,5 +1,5 @@
 # metal-only ECO on the final layout
-.PHONY: eco eco-endpoints eco-source eco-synth-equiv eco-synth-equiv-selftest eco-equiv eco-checks eco-selftest
+.PHONY: eco eco-endpoints eco-source eco-synth-equiv eco-synth-equiv-selftest eco-equiv eco-checks eco-unit eco-selftest
 
 ECO ?=
 ECO_SOURCE ?= eco/$(ECO)
@@ -28,7 +28,7 @@ ECO_STEPS := apply equivalence route splice final shift gds
 
 
 ifeq ($(ECO),)
-eco eco-endpoints eco-source eco-synth-equiv eco-synth-equiv-selftest eco-equiv eco-checks eco-selftest:
+eco eco-endpoints eco-source eco-synth-equiv eco-synth-equiv-selftest eco-equiv eco-checks eco-unit eco-selftest:
 	@echo "$@ needs ECO=NAME, with the patch in eco/NAME/patch.txt"; exit 1
 else
 
@@ -211,11 +211,29 @@ eco-equiv: $(ECO_DIR)/equiv/passed
 eco-checks: $(ECO_DIR)/run_times.txt
 	status=0; \
 	$(if $(ECO_SOURCE_PATCH),$(MAKE) --no-print-directory eco-synth-equiv || status=1;) \
+	$(if $(ECO_SOURCE_PATCH),$(MAKE) --no-print-directory eco-unit || status=1;) \
 	$(MAKE) --no-print-directory clock-check CHECK_DEF=$(ECO_DIR)/final.def CHECK_SPEF=$(ECO_DIR)/final.spef \
 	    CHECK_DIR=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_CHAINS=$(ECO_BASE_DIR)/scan_chains.txt \
 	    CHECK_DIR=$(ECO_DIR)/checks || status=1; \
 	exit $$status
+
+# The copy's model self-test, unit benches and four-state check, since its RTL and benches differ from the
+# release's
+ECO_UNIT_DIR := $(ECO_DIR)/unit
+ECO_RTL_FILES = $(shell python3 scripts/eco_design.py --files $(ECO_SOURCE_DIR))
+
+eco-unit: $(ECO_SOURCE_DIR)/design.json
+	rm -rf $(ECO_UNIT_DIR) && mkdir -p $(ECO_UNIT_DIR)
+	python3 -m unittest discover -s $(ECO_SOURCE_DIR)/tests/model
+	$(ECO_SOURCE_DIR)/tests/unit/run.sh $(ECO_UNIT_DIR)
+	$(ECO_SOURCE_DIR)/tests/unit/datapath/run.sh $(ECO_UNIT_DIR)/datapath
+	cd $(ECO_SOURCE_DIR) && verilator --binary --timing -j 4 --top-module cup_sram_tb -Mdir $(abspath $(ECO_UNIT_DIR))/sram \
+	    tb/cup_sram_tb.sv rtl/cup_sram_256x256.sv rtl/cup_sram_256x32.sv rtl/models/fakeram7_256x256.sv \
+	    rtl/models/fakeram7_256x32.sv
+	$(ECO_UNIT_DIR)/sram/Vcup_sram_tb
+	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)" XCHECK_TB=$(ECO_SOURCE_DIR)/tb/cup_xcheck_tb.sv \
+	    CHECK_DIR=$(ECO_UNIT_DIR)
 
 # Slack at every endpoint that the fix reaches and through every pin it connects, on the patched layout and on
 # the base at the same points, at both corners in the functional mode.

@@ -93,7 +93,7 @@ index 316473e..00e93df 100644
  a core reset and when the core takes a new configuration. They reach the
  ring domain through a two-stage synchronizer, so a bit shows in the chain
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 1ef6e04..2e2b5d8 100644
+index b9e41cd..9ac2b8c 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -4,7 +4,8 @@ Hyannis-CUP specification
@@ -589,6 +589,27 @@ index 4f40377..bbc8745 100644
      wait (ring_finished);
  
      // drain: every expected beat, then nothing more
+diff --git a/tb/cup_xcheck_tb.sv b/tb/cup_xcheck_tb.sv
+index bb46fec..2dd9fd3 100644
+--- a/tb/cup_xcheck_tb.sv
++++ b/tb/cup_xcheck_tb.sv
+@@ -6,7 +6,7 @@ module cup_xcheck_tb;
+   localparam real RING_PERIOD_NS = 10.0;
+   localparam int CORE_RESET_CYCLES = 8;
+   localparam int RING_RESET_CYCLES = 4;
+-  localparam int CHAIN_BITS = 173;
++  localparam int CHAIN_BITS = 174;
+   localparam int WIDTH_BEATS = 4;
+   localparam int HEIGHT_ROWS = 8;
+   localparam int FRAME_BEATS = WIDTH_BEATS * HEIGHT_ROWS;
+@@ -140,6 +140,7 @@ module cup_xcheck_tb;
+     chain[108:101] = 8'd2;
+     chain[116:109] = 8'd20;
+     chain[148:141] = 8'd236;
++    chain[173] = 1'b1;
+     return chain;
+   endfunction
+ 
 diff --git a/tests/cases/README b/tests/cases/README
 index 1445ca6..aff7479 100644
 --- a/tests/cases/README
@@ -820,3 +841,103 @@ index f202bf4..8eeead4 100644
      def test_core_reset_lists_accepted_pairs(self):
          wide = cup_model.config_value(width_words=3, height_pairs=3)
          luma = [[(row * 16 + column * 5) % 1024 for column in range(16)] for row in range(8)]
+diff --git a/tests/unit/datapath/tb_datapath.sv b/tests/unit/datapath/tb_datapath.sv
+index 37e533d..538c613 100644
+--- a/tests/unit/datapath/tb_datapath.sv
++++ b/tests/unit/datapath/tb_datapath.sv
+@@ -8,6 +8,10 @@ module tb_datapath;
+   window_beat_t beat = '0;
+   stream_config_t stream_config = '0;
+ 
++  // the range clip stands after the lanes, so this bench leaves its field unread
++  logic unused_video_range;
++  assign unused_video_range = stream_config.video_range;
++
+   logic [4:0][3:0][9:0] window_luma;
+   logic window_first;
+   logic window_last;
+@@ -32,6 +36,8 @@ module tb_datapath;
+   logic [1:0][29:0] pixel;
+   logic [1:0] pixel_valid;
+   logic [1:0] pixel_sof;
++  logic [1:0] next_sof;
++  logic [1:0] sof_ahead;
+   logic [1:0] pixel_eol;
+ 
+   cup_window u_window (
+@@ -120,10 +126,26 @@ module tb_datapath;
+       .pixel(pixel[lane]),
+       .pixel_valid(pixel_valid[lane]),
+       .pixel_sof(pixel_sof[lane]),
++      .next_sof(next_sof[lane]),
+       .pixel_eol(pixel_eol[lane])
+     );
+   end
+ 
++  // the tag one stage ahead, which loads the clip's copy of the field, reaches the pixel at the next advance
++  always @(posedge clk) begin
++    if (reset) begin
++      sof_ahead <= '0;
++    end else if (stage_enable) begin
++      sof_ahead <= next_sof;
++    end
++  end
++
++  always @(negedge clk) begin
++    if (!reset && pixel_valid[0] && pixel_sof !== sof_ahead) begin
++      $fatal(1, "start-of-frame tag one stage ahead %b, at the pixel %b", sof_ahead, pixel_sof);
++    end
++  end
++
+   initial begin
+     clk = 1'b0;
+     forever #0.5 clk = ~clk;
+diff --git a/tests/unit/ring_tb.sv b/tests/unit/ring_tb.sv
+index 5de0ef9..00794ab 100644
+--- a/tests/unit/ring_tb.sv
++++ b/tests/unit/ring_tb.sv
+@@ -100,6 +100,16 @@ module ring_tb
+     ring_shift = 1'b0;
+   endtask
+ 
++  task automatic shift_legacy_chain(input logic [CHAIN_BITS-2:0] value);
++    for (int i = 0; i < CHAIN_BITS - 1; i++) begin
++      @(negedge ring_clk);
++      ring_in = value[i];
++      ring_shift = 1'b1;
++    end
++    @(negedge ring_clk);
++    ring_shift = 1'b0;
++  endtask
++
+   task automatic commit_chain();
+     @(negedge ring_clk);
+     ring_commit = 1'b1;
+@@ -133,6 +143,8 @@ module ring_tb
+   config_t first;
+   config_t second;
+   logic [CHAIN_BITS-1:0] seen;
++  config_t legacy;
++  logic [CHAIN_BITS-1:0] legacy_chain;
+ 
+   initial begin
+     first = CONFIG_DEFAULT;
+@@ -254,6 +266,18 @@ module ring_tb
+     check(u_config.core_config == first, "first start after the core reset applies the commit");
+     wait_pending_low();
+ 
++    // a host that still shifts 173 bits puts every field a bit high and the top bit of gain_cr into video_range
++    legacy = first;
++    legacy.video_range = 1'b0;
++    legacy.gain_cr = '{8'h81, 8'h00, 8'h00, 8'h00};
++    legacy_chain = chain_of(legacy);
++    shift_legacy_chain(legacy_chain[CHAIN_BITS-2:0]);
++    commit_chain();
++    check(holding == config_t'(legacy_chain[CHAIN_BITS-2:STATUS_BITS-1]), "173 bits shifted land one bit high");
++    check(holding.video_range == legacy.gain_cr[3][7], "top bit of gain_cr taken as video_range");
++    pulse_frame_start();
++    wait_pending_low();
++
+     $display("%0d passed, %0d failed", checks - failures, failures);
+     if (failures != 0) begin
+       $fatal(1, "ring_tb failed");
