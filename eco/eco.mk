@@ -129,8 +129,9 @@ ECO_PROOF_DIR := build/signoff/$(TOP)_eco_$(ECO).patched
 ECO_SIGNOFF_VERSION = $(shell signoff --version)
 
 # The proof is keyed on the copy's RTL alone, so that a change of the fix's bench or documents does not repeat it.
+# The fix's synthesis is hashed into the stamp, so it is built first.
 $(ECO_DIR)/equiv.sha256: $(ECO_DIR)/patched.def $(ECO_SOURCE_DIR)/design.json $(ECO_CONFIG) signoff/$(TOP).common.toml \
-    FORCE
+    FORCE | $(ECO_SYNTH_NETLIST)
 	@test -f $(ECO_CONFIG) || { echo "no sign-off configuration $(ECO_CONFIG) for the fix"; exit 1; }
 	$(call eco_stamp,$(ECO_SIGNOFF_VERSION),$(ECO_SYNTH_NETLIST) $$(python3 scripts/eco_design.py --files $(ECO_SOURCE_DIR)))
 
