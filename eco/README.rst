@@ -100,7 +100,10 @@ Target                          Work
 ==============================  ================================================
 ``make eco-checks ECO=NAME``    The own clock check and the scan-shift
                                 simulation on the patched layout, and for a fix
-                                of the function ``eco-synth-equiv``.
+                                of the function ``eco-synth-equiv`` and
+                                ``eco-unit``.
+``make eco-unit``               The patched copy's model self-test, unit
+                                benches and four-state check.
 ``make eco-synth-equiv``        Proves the synthesis of the patched RTL equal
                                 to that RTL with the equivalence checker, so
                                 that the layout's proof against the synthesis
@@ -117,10 +120,11 @@ Target                          Work
 ``make eco-views-commit``       Copies the fix's LEF and Liberty views to
                                 ``eco/NAME/views/``.
 ``make eco-selftest``           The patch checks on five faulty patches, the
-                                route step's check on a violation report, and
-                                the layout guard on two faulty copies of the
-                                fix's final DEF. It fails unless each of them
-                                fails with its own message.
+                                route step's check on a violation report and
+                                on a route that leaves one, and the layout
+                                guard on two faulty copies of the fix's final
+                                DEF. It fails unless each of them fails with
+                                its own message.
 ==============================  ================================================
 
 ``make eco-synth-equiv-selftest`` proves the release's own synthesis against
@@ -233,9 +237,13 @@ the registers behind them rest on the check's random runs. The equiv check
 proves the patched layout against the synthesis in full, and
 ``eco-synth-equiv`` proves that synthesis against the patched RTL.
 
-The route step's check of the router's DRC report fails when a second
-report named by ``ECO_ROUTE_DRC`` holds a violation, which the selftest
-uses. A route that really leaves a violation has not been made: a supply
-shape over a pin stopped the router earlier, with no access point, and a
-route limited to one iteration still ended clean. The kit has no antenna
-rules, so the antenna count cannot fail.
+The route step's check of the router's DRC report is seen to fail twice in
+the selftest. Once a second report named by ``ECO_ROUTE_DRC`` holds a
+violation. Once the route runs on a copy of the patched DEF in which a pin
+of the first changed net is walled in by VSS shapes on M2 and M3
+(scripts/eco_blocked_pin.py), so that the router's own report holds a
+short on that net. A VSS shape over the pin itself does not serve, because
+the router then stops before routing with no access point. The walls also
+cross some held wires, which the report lists as well, so the selftest
+looks for the changed net's own violation rather than for any line. The kit
+has no antenna rules, so the antenna count cannot fail.

@@ -297,6 +297,15 @@ eco-selftest:
 	if ECO_ROUTE_DRC=$(ECO_SELFTEST_DIR)/dirty_drc.rpt $(call run_pnr_step,flow/eco_route.tcl,dirty_route) \
 	    > /dev/null 2>&1; then echo "eco: the route check passed a report with violations"; false; fi
 	grep -m1 'the route leaves violations, see .*/dirty_drc.rpt' $(ECO_SELFTEST_DIR)/dirty_route.log
+	# A pin of the first changed net is walled in by VSS, so the route itself must leave a violation on that net
+	# in the router's own report.
+	rm $(ECO_SELFTEST_DIR)/patched.def
+	python3 scripts/eco_blocked_pin.py $(ECO_DIR)/patched.def $(ECO_DIR)/changed_nets.txt $(ECO_SELFTEST_DIR)/patched.def \
+	    $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*.lef)
+	if $(call run_pnr_step,flow/eco_route.tcl,blocked_route) > /dev/null 2>&1; then \
+	    echo "eco: the route check passed a walled-in pin"; false; fi
+	grep -m1 'the route leaves violations, see .*/route_drc.rpt' $(ECO_SELFTEST_DIR)/blocked_route.log
+	grep -m1 -B1 -A1 -wF "net:$$(head -1 $(ECO_DIR)/changed_nets.txt)" $(ECO_SELFTEST_DIR)/route_drc.rpt
 	@echo "eco-selftest: every check failed on its faulty input"
 
 endif
