@@ -893,7 +893,7 @@ index 37e533d..538c613 100644
      clk = 1'b0;
      forever #0.5 clk = ~clk;
 diff --git a/tests/unit/ring_tb.sv b/tests/unit/ring_tb.sv
-index 5de0ef9..00794ab 100644
+index 5de0ef9..a5c1a67 100644
 --- a/tests/unit/ring_tb.sv
 +++ b/tests/unit/ring_tb.sv
 @@ -100,6 +100,16 @@ module ring_tb
@@ -922,18 +922,19 @@ index 5de0ef9..00794ab 100644
  
    initial begin
      first = CONFIG_DEFAULT;
-@@ -254,6 +266,18 @@ module ring_tb
+@@ -254,6 +266,19 @@ module ring_tb
      check(u_config.core_config == first, "first start after the core reset applies the commit");
      wait_pending_low();
  
-+    // a host that still shifts 173 bits puts every field a bit high and the top bit of gain_cr into video_range
++    // a host that still shifts 173 bits gives each field the host bits one position below its own, and video_range the
++    // top bit of gain_cr
 +    legacy = first;
 +    legacy.video_range = 1'b0;
 +    legacy.gain_cr = '{8'h81, 8'h00, 8'h00, 8'h00};
 +    legacy_chain = chain_of(legacy);
 +    shift_legacy_chain(legacy_chain[CHAIN_BITS-2:0]);
 +    commit_chain();
-+    check(holding == config_t'(legacy_chain[CHAIN_BITS-2:STATUS_BITS-1]), "173 bits shifted land one bit high");
++    check(holding == config_t'(legacy_chain[CHAIN_BITS-2:STATUS_BITS-1]), "173 bits shifted give each field the bits one below its own");
 +    check(holding.video_range == legacy.gain_cr[3][7], "top bit of gain_cr taken as video_range");
 +    pulse_frame_start();
 +    wait_pending_low();
