@@ -306,11 +306,106 @@ What failed on the way
   of the block's GDS (the views) matched only an older failed run. ``make
   views`` and ``make pair-final`` took the new GDS.
 
+Rebuild on a new machine
+------------------------
+
+On a new machine of the same kind, with the same tool versions
+(tools/README.rst), a fresh clone of commit 9cfe708 passed ``.ci/run`` in
+7 min 57 s with an empty home folder, and its layout flow wrote release
+1.2's final DEF with the same SHA-256 as before
+(``337e1ac0dadc1d905cadff3288dc18987ca5426821f4f091bb1506e5b640ca90``).
+With that build folder taken over by the working checkout, the block's
+views came out byte for byte equal to views/, and the derivative's to
+eco/video_range/views/. The derivative's
+final DEF has SHA-256
+``2b7daeff3e4a88803718691878089a65c04c42b494d1bb262999be97d666ce4f``.
+
+``make eco ECO=video_range`` stopped there at the stamp of the layout
+proof, which hashes the derivative's synthesis before anything had built
+it. The earlier build folder held that netlist from ``make eco-source``.
+Commit afab4a7 makes the synthesis an order-only prerequisite of the
+stamp, and the stage then ran through in 426 s (proof 383 s).
+
+On that build, full runs without ``--record``, on sources from commit
+2f49a2d to the commit of this section (their changes reach no file that
+sign-off or the layout stages read), ended:
+
+==========================  ============  ======================================
+configuration               verdict       figures against runs/signoff.csv
+==========================  ============  ======================================
+hyannis_cup                 PASS (30)     all 17 recorded figures equal
+hyannis_cup_eco_video_range PASS (31)     all 17 equal (wire length to 1 um)
+hyannis_cup_eco_trial       PASS (30)     all 17 recorded figures equal
+cup_pair                    PASS (29)     all 14 equal (power and wire length
+                                          to the recorded rounding)
+==========================  ============  ======================================
+
+``make own-checks``, ``make pair-flat`` (+30.0 ps of setup at SS in
+``func``), ``make eco-checks`` and ``make eco-selftest`` for both fixes
+passed on the same databases.
+
+::
+
+    SIGNOFF PASS hyannis_cup: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS hyannis_cup_eco_video_range: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS hyannis_cup_eco_trial: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cup_pair: 29 passed; not applicable: frozen, antenna, rebuilt, goals, faults
+
+Checks added after the release
+------------------------------
+
+``make eco-unit`` runs the patched copy's model self-test (31 tests), its
+unit benches (SRAM 8, ring 28, reset 10, line buffer 225,074 checks), the
+datapath bench at every legal NUM_DIRECTIONS, the SRAM bench and the
+four-state check, all passing:
+
+::
+
+    PASS ring: 28 passed, 0 failed
+    datapath: PASS
+    xcheck: 4114 core and 362 ring samples after reset, 32 beats out
+
+The copy's four-state bench shifts the 174-bit chain with ``video_range``
+set. Its datapath bench checks at every pixel with a start-of-frame tag
+that lane 0's tag one stage ahead (``next_sof``, which loads the clip's copy
+of the field) held it at the advance before; with ``next_sof`` taken from
+the last stage instead, the bench stops at the first frame. Its ring bench
+shifts 173 bits as an old host would and checks that the holding register
+takes the host's bits 172 to 3, so that each field holds the host's bits
+one position below its own (every field a bit low, as the derivative's
+interface specification says) and ``video_range`` the top bit of
+``gain_cr``; with ``ring_in`` entering at bit 172 as in
+release 1.2, both new checks fail. The base's SRAM unit bench had kept the
+first round's address in every round, because its per-round addresses were
+static, and the current simulator refused to build it; they are now
+automatic.
+
+``make eco-selftest`` routes a copy of the patched DEF in which a pin of the
+first changed net is walled in by VSS shapes on M2 and M3
+(scripts/eco_blocked_pin.py). The route step stops on the router's own
+report, in 12 s:
+
+::
+
+    eco: the route leaves violations, see .../selftest/route_drc.rpt
+    violation type: Short
+        srcs: net:VSS net:_00214_
+        bbox = (204.0120, 34.4590) - (204.0300, 34.4960) on Layer M3
+
+The kit's DRC deck ran on two more draws of 80 windows of the patched
+layout (``--only drc --seed 2`` and ``--seed 3``), with no marker outside
+the stock rules (698 s and 712 s at 6 cores):
+
+::
+
+    PASS  drc          3 of 3 items passed, 698 s
+        note: the deck ran on 80 of the die's 400 windows; --seed draws others
+        note: 32696 markers lie in 13 rules that stock blocks break too, and are not judged
+
+Draws may share windows, so the three draws
+together cover at most 240 of the 400.
+
 Not checked
 -----------
 
-The kit's DRC deck saw 80 of the 400 windows of the patched layout. No
-simulation shifts 173 bits into the derivative. The route step's DRC check
-was seen failing on a violation report, not on a route that really left a
-violation. The derivative's copy of the four-state check's bench and of the
-datapath unit bench still assume the 173-bit chain and were not run.
+The kit's DRC deck has not seen every window of the patched layout.
