@@ -93,7 +93,10 @@ route: $(FLOW_RESULTS)/12_detailed_route.odb
 FINAL_DEF := $(FLOW_RESULTS)/14_final.def
 FINAL_GDS := $(FLOW_RESULTS)/14_final.gds
 
-$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
+$(FLOW_RESULTS)/gds.sha256: $(FINAL_DEF) flow/merge_gds.py FORCE
+	$(call stamp,)
+
+$(FINAL_GDS): $(FLOW_RESULTS)/gds.sha256
 	$(PYTHON_EXE) flow/merge_gds.py $(FINAL_DEF) $@
 
 final: $(FINAL_DEF) $(FINAL_GDS)

@@ -56,7 +56,11 @@ def main(def_path, gds_path):
     if missing:
         sys.exit("merge: no layout for %d cells: %s" % (len(missing), ", ".join(sorted(missing)[:20])))
 
-    merged.write(gds_path)
+    # no dates in the library header, so the same DEF always gives the same bytes
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    merged.write(gds_path, save_options)
     print("merge: wrote %s with %d cells under %s" % (gds_path, merged.cells() - 1, merged_top.name))
 
 
