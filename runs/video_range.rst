@@ -405,6 +405,35 @@ the stock rules (698 s and 712 s at 6 cores):
 Draws may share windows, so the three draws
 together cover at most 240 of the 400.
 
+Merged GDS without dates
+------------------------
+
+The merged GDS carried the date of its writing in every cell, so a merge
+of the same DEF gave other bytes, and after a checkout the block's GDS step,
+keyed on dates, could merge again and part the views' GDS from the block
+report that the trial's levels check ties to (see What failed on the way).
+Since commit c91851d the merge scripts of the block and of the trial write
+no dates, and the block's GDS step is keyed on the content of the DEF and
+the script like every other stage. Two merges of release 1.2's final DEF
+gave the same bytes (SHA-256
+``0cc5f2f511c9e4058b8cbda21b0fb74e9483aa79835540a0c738b2eed1b0fc97``),
+which differ from the dated GDS in 2,464 bytes of cell dates alone. The
+derivative's GDS is
+``567944d38f6d6fbb29b95d6c3b77bfda1558a2a759b4e6d590e612419e897ae4``.
+The block's views, the derivative's views and both fixes' final DEF stayed
+byte for byte as before, and the full runs on the new GDS ended:
+
+::
+
+    SIGNOFF PASS hyannis_cup: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS hyannis_cup_eco_video_range: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS hyannis_cup_eco_trial: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cup_pair: 29 passed; not applicable: frozen, antenna, rebuilt, goals, faults
+    PASS  levels       1 of 1 items passed
+
+Every figure of the four runs equals its row in runs/signoff.csv to the
+recorded rounding.
+
 Not checked
 -----------
 
