@@ -49,7 +49,13 @@ export FLOW_RESULTS := $(BUILD)/flow
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_THREADS := $(PNR_THREADS)
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES) $(TOOLS_DIR)/pnr_stage.tcl $(TOOLS_DIR)/pnr_hooks.tcl
+# A speed grade sets these: its own settings, read after flow/settings.tcl, and the DEF whose die, core, macro
+# places and pins it keeps. The block leaves both empty.
+FLOW_EXTRA_SETTINGS ?=
+FLOW_FLOORPLAN_DEF ?=
+export FLOW_EXTRA_SETTINGS FLOW_FLOORPLAN_DEF
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/fixed_floorplan.tcl $(FLOW_EXTRA_SETTINGS) $(SDC_FILES) \
+    $(TOOLS_DIR)/pnr_stage.tcl $(TOOLS_DIR)/pnr_hooks.tcl
 
 # $(call flow_stage,STAGE,INPUT,SCRIPT,MORE_OUTPUTS,MORE_INPUTS)
 define flow_stage
@@ -60,10 +66,10 @@ $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(1).def $(4) &: $(FLOW_RESULTS)/$(1).s
 	$$(call run_pnr_step,flow/$(3).tcl,$(1))
 endef
 
-$(eval $(call flow_stage,1_floorplan,$(SYNTH_NETLIST),floorplan))
+$(eval $(call flow_stage,1_floorplan,$(SYNTH_NETLIST),floorplan,,$(FLOW_FLOORPLAN_DEF)))
 $(eval $(call flow_stage,2_scan_swap,$(FLOW_RESULTS)/1_floorplan.odb,scan_swap))
-$(eval $(call flow_stage,3_macros,$(FLOW_RESULTS)/2_scan_swap.odb,macros))
-$(eval $(call flow_stage,4_pins,$(FLOW_RESULTS)/3_macros.odb,pins))
+$(eval $(call flow_stage,3_macros,$(FLOW_RESULTS)/2_scan_swap.odb,macros,,$(FLOW_FLOORPLAN_DEF)))
+$(eval $(call flow_stage,4_pins,$(FLOW_RESULTS)/3_macros.odb,pins,,$(FLOW_FLOORPLAN_DEF)))
 $(eval $(call flow_stage,5_taps,$(FLOW_RESULTS)/4_pins.odb,taps))
 $(eval $(call flow_stage,6_power_grid,$(FLOW_RESULTS)/5_taps.odb,power_grid))
 $(eval $(call flow_stage,7_global_place,$(FLOW_RESULTS)/6_power_grid.odb,global_place))
@@ -127,6 +133,49 @@ views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 views-commit: views
 	mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
+
+# The 1.2 GHz speed grade of release 1.4: release 1.2's RTL, timed with clk at 833 ps from synthesis on and laid
+# out in release 1.2's die, core, macro places and pins, which it reads from release 1.2's final DEF. It is built
+# by these same rules into a folder of its own, with its own constraints and settings, by a make of its own.
+GRADE := $(TOP)_1200
+GRADE_BUILD := build/$(GRADE)
+GRADE_CONFIG := signoff/$(GRADE).toml
+GRADE_SDC := constraints/func_1200.sdc
+GRADE_SETTINGS := flow/grade_1200.tcl
+GRADE_DESIGN := $(GRADE_BUILD)/design.json
+grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FUNC_SDC=$(GRADE_SDC) \
+    FLOW_EXTRA_SETTINGS=$(GRADE_SETTINGS) FLOW_FLOORPLAN_DEF=$(FINAL_DEF)
+
+.PHONY: grade grade-synth grade-place grade-route grade-views grade-views-commit grade-own-checks grade-floorplan-check
+
+$(GRADE_DESIGN): design.json $(GRADE_SDC) scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json 0.833 $(GRADE_SDC) $@
+
+grade-synth:
+	$(grade_make) synth
+
+grade-place: $(FINAL_DEF)
+	$(grade_make) place
+
+grade-route: $(FINAL_DEF)
+	$(grade_make) route
+
+grade: $(FINAL_DEF) $(GRADE_DESIGN)
+	$(grade_make) final
+
+grade-views: $(FINAL_DEF)
+	$(grade_make) views
+
+grade-views-commit: grade-views
+	mkdir -p views/$(GRADE)
+	cp $(addprefix $(GRADE_BUILD)/flow/views/,$(VIEW_FILES)) views/$(GRADE)/
+
+grade-floorplan-check: $(FINAL_DEF)
+	$(grade_make) floorplan-check
+
+grade-own-checks: $(FINAL_DEF)
+	$(grade_make) own-checks CHECK_FUNC_SDC=$(GRADE_SDC)
 
 # equivalence of the placed netlist with the RTL, with scan held off and its outputs taken away
 EQUIV_DIR := $(BUILD)/equiv
@@ -245,6 +294,7 @@ SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 CHECK_DEF ?= $(FINAL_DEF)
 CHECK_SPEF ?= $(FLOW_RESULTS)/14_final.spef
 CHECK_SDC ?=
+CHECK_FUNC_SDC ?=
 CHECK_TREE ?= 1
 CHECK_MODES := func shift
 CHECK_CORNERS := SS TT FF
@@ -253,7 +303,8 @@ MACRO_MODEL_FILES := $(shell python3 -c 'import json; print(" ".join(f for m in 
 OWN_CHECKS := scan-shift xcheck clock-check cell-check spare-check read-port-check read-port-report clock-report
 
 # $(call check_layout,SCRIPT,MODE,CORNER,OUT)
-check_layout = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK_SDC) CHECK_TREE=$(CHECK_TREE) \
+check_layout = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK_SDC) CHECK_FUNC_SDC=$(CHECK_FUNC_SDC) \
+    CHECK_TREE=$(CHECK_TREE) \
     CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_THREADS=$(CHECK_THREADS) CHECK_REPORT=$(4).txt \
     openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/$(1).tcl > $(4).log 2>&1 \
     || { grep -E '^(FAIL|Error|\[ERROR)' $(4).log | head -20; false; }

@@ -1,6 +1,11 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname $flow_dir]
 source $flow_dir/settings.tcl
+# A speed grade's settings, read after the block's and changing only what they name
+if {[info exists ::env(FLOW_EXTRA_SETTINGS)] && $::env(FLOW_EXTRA_SETTINGS) ne ""} {
+    source $::env(FLOW_EXTRA_SETTINGS)
+}
+source $flow_dir/fixed_floorplan.tcl
 
 set results_dir $::env(FLOW_RESULTS)
 file mkdir $results_dir

@@ -67,12 +67,31 @@ puts [format "floorplan: cells %.1f um2 (%d flops as scan), taps %.1f um2, macro
 puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%, aspect %.3f" \
     $core_width $core_height $utilization $aspect]
 
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-initialize_floorplan \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
-    -site $site_name
+set die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+set core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+
+# A fixed floorplan keeps the die and core of its DEF, and the utilization is that of this netlist in them.
+set fixed_def [fixed_floorplan_def]
+if {$fixed_def ne ""} {
+    set fixed [read_fixed_floorplan $fixed_def]
+    set fixed_dbu [dict get $fixed dbu]
+    set die_area [lmap value [dict get $fixed die] {expr {double($value) / $fixed_dbu}}]
+    set core_area [lmap value [dict get $fixed core] {expr {double($value) / $fixed_dbu}}]
+    lassign $core_area x1 y1 x2 y2
+    set core_width [expr {$x2 - $x1}]
+    set core_height [expr {$y2 - $y1}]
+    set rows [expr {round($core_height / $row_height)}]
+    set taps_per_row [expr {ceil($core_width / (2.0 * $tap_distance)) + 2}]
+    set tap_area [expr {$rows * $taps_per_row * $tap_area_each}]
+    set total_area [expr {$cell_area + $macro_area + $tap_area}]
+    set utilization [expr {100.0 * $total_area / ($core_width * $core_height)}]
+    puts [format "floorplan: die and core fixed by %s" $fixed_def]
+    puts [format "floorplan: cells %.1f um2 (%d flops as scan), taps %.1f um2 (estimate), macros %.1f um2" \
+        $cell_area $swapped $tap_area $macro_area]
+    puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%" $core_width $core_height $utilization]
+}
+
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 read_timing_setup
 

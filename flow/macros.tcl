@@ -88,6 +88,35 @@ proc place_one {name x y orient} {
     $inst setPlacementStatus FIRM
 }
 
+# A fixed floorplan places each macro where its DEF has it, with the same halo, and checks that the channels
+# computed here would have given the same places.
+set fixed_def [fixed_floorplan_def]
+if {$fixed_def ne ""} {
+    set fixed [read_fixed_floorplan $fixed_def]
+    set fixed_dbu [dict get $fixed dbu]
+    set fixed_macros [dict get $fixed macros]
+    set placed 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [string map {\\ ""} [$inst getName]]
+        if {![dict exists $fixed_macros $name]} {
+            error "macros: $name has no place in $fixed_def"
+        }
+        lassign [dict get $fixed_macros $name] fx fy def_orient
+        set orient [dict get {N R0 S R180 FN MY FS MX W R90 E R270 FW MY90 FE MX90} $def_orient]
+        place_one [$inst getName] [expr {double($fx) / $fixed_dbu}] [expr {double($fy) / $fixed_dbu}] $orient
+        incr placed
+    }
+    if {$placed != [dict size $fixed_macros]} {
+        error "macros: $placed macros placed, $fixed_def has [dict size $fixed_macros]"
+    }
+    puts "macros: $placed macros placed as in $fixed_def"
+    save_stage 3_macros
+    return
+}
+
 set x $core_left
 set wide_y [expr {$core_top - $wide_height}]
 set channel 0

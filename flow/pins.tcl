@@ -14,6 +14,41 @@ proc port_names {pattern} {
     lsort -dictionary $names
 }
 
+# A fixed floorplan gives every signal pin the shape, layer and place of its DEF.
+set fixed_def [fixed_floorplan_def]
+if {$fixed_def ne ""} {
+    set fixed [read_fixed_floorplan $fixed_def]
+    set scale [expr {double($dbu) / [dict get $fixed dbu]}]
+    set fixed_pins [dict get $fixed pins]
+    set tech [[ord::get_db] getTech]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $fixed_pins $name]} {
+            error "pins: $name has no pin in $fixed_def"
+        }
+        lassign [dict get $fixed_pins $name] layer x1 y1 x2 y2 x y orient status
+        if {$orient ne "N"} {
+            error "pins: $name is turned $orient in $fixed_def"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] \
+            [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}] \
+            [expr {round(($x + $x2) * $scale)}] [expr {round(($y + $y2) * $scale)}]
+        $bpin setPlacementStatus [dict get {FIXED FIRM PLACED PLACED COVER COVER} $status]
+        incr count
+    }
+    if {$count != [dict size $fixed_pins]} {
+        error "pins: $count pins placed, $fixed_def has [dict size $fixed_pins]"
+    }
+    puts "pins: $count pins placed as in $fixed_def"
+    save_stage 4_pins
+    return
+}
+
 # south edge, from the southwest corner eastwards
 set south $south_pins
 foreach pattern {scan_in* scan_out*} {

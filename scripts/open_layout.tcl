@@ -6,6 +6,10 @@ set corner $::env(CHECK_CORNER)
 set layout_def $::env(CHECK_DEF)
 set spef_file [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set sdc_file $project_dir/constraints/$mode.sdc
+# a speed grade's own functional constraints
+if {$mode eq "func" && [info exists ::env(CHECK_FUNC_SDC)] && $::env(CHECK_FUNC_SDC) ne ""} {
+    set sdc_file $::env(CHECK_FUNC_SDC)
+}
 if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
     set sdc_file $::env(CHECK_SDC)
 }

@@ -1,5 +1,10 @@
 # clocks
-create_clock -name clk -period 888 [get_ports clk]
+# The core clock's period in ps is a variable: release 1.2's 888 ps unless a speed grade's constraints set it
+# before they read this file.
+if {![info exists ::clk_period_ps]} {
+    set ::clk_period_ps 888
+}
+create_clock -name clk -period $::clk_period_ps [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -62,7 +67,7 @@ set_output_delay {*}$ring_clock -min 0 $ring_scan_out
 # hold check is dropped for the same reason.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$ring_clock 0 [get_ports rst_ring_n]
-set_max_delay 888 -from [get_ports rst_n] -ignore_clock_latency
+set_max_delay $::clk_period_ps -from [get_ports rst_n] -ignore_clock_latency
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -from [get_ports rst_ring_n] -ignore_clock_latency
 set_false_path -hold -from [get_ports rst_ring_n]
