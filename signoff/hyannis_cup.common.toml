@@ -19,14 +19,6 @@ sources.VSS = [
     ["M9", 220.16, 36.56], ["M9", 220.16, 79.76], ["M9", 220.16, 122.96],
 ]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 [[timing.port]]
 name = "scan_in[8]"
 modes = ["func"]

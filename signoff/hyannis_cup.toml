@@ -1,6 +1,15 @@
 include = ["signoff/hyannis_cup.limits.toml", "signoff/hyannis_cup.common.toml"]
 design = "design.json"
 
+# Each configuration states its own modes, since included files add up and none can override another.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/hyannis_cup/synth/hyannis_cup.v"
 def = "build/hyannis_cup/flow/14_final.def"

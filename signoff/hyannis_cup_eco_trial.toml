@@ -5,6 +5,15 @@ design = "design.json"
 [vars]
 layout = "final"
 
+# Each configuration states its own modes, since included files add up and none can override another.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # The trial patch is function-neutral, so the netlist it is proved against is the release's own.
 [files]
 synth = "build/hyannis_cup/synth/hyannis_cup.v"
