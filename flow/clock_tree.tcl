@@ -129,7 +129,7 @@ proc clock_parent {net} {
 # A gate clone with only a few sinks is clocked 15 to 20 ps before a full one, which the tree builder does
 # not see behind the clone's input. Where such a clone clocks registers in front of an SRAM, it sets the
 # SRAM's lead, so its sinks join the nearest clone of the same gate that has room for them within the cluster
-# size and as many sinks again as a small clone holds, and the empty clone is removed. Clones of one gate
+# size and small_leaf_room sinks more, and the empty clone is removed. Clones of one gate
 # share their enable and test enable, so the registers keep their clock.
 proc sink_count {gate} {
     llength [clock_loads [[$gate findITerm GCLK] getNet]]
@@ -165,7 +165,7 @@ foreach gate [dict values $small_gates] {
             continue
         }
         set count [sink_count $other]
-        if {$count <= $small_leaf_size || $count + [llength $loads] > $clock_cluster_size + $small_leaf_size} {
+        if {$count <= $small_leaf_size || $count + [llength $loads] > $clock_cluster_size + $small_leaf_room} {
             continue
         }
         lassign [$other getLocation] other_x other_y
@@ -229,7 +229,17 @@ foreach iterm $sram_clocks {
     $sram_net setSigType CLOCK
     [$buffer findITerm Y] connect $sram_net
     $iterm connect $sram_net
-    $buffer setLocation {*}[$anchor getLocation]
+    # A speed grade may set the buffer part of the way from the node's cell towards the SRAM's clock pin.
+    lassign [$anchor getLocation] anchor_x anchor_y
+    if {[info exists sram_clock_buffer_reach]} {
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        $buffer setLocation [expr {round($anchor_x + $sram_clock_buffer_reach * ($pin_x - $anchor_x))}] \
+            [expr {round($anchor_y + $sram_clock_buffer_reach * ($pin_y - $anchor_y))}]
+    } else {
+        $buffer setLocation $anchor_x $anchor_y
+    }
     $buffer setPlacementStatus PLACED
     puts "clock tree: [$sram getName] on [$node getName] through [$buffer getName], beside [$anchor getName]"
     incr index

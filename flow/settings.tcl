@@ -146,6 +146,8 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 # their gate within this distance in um.
 set small_leaf_size 3
 set small_leaf_distance 30.0
+# A full clone takes them while it holds at most the cluster size and this many sinks more.
+set small_leaf_room 3
 # Each leaf cell of the SRAMs' interface registers takes the size of its list that brings its earliest sink
 # nearest this gap before the latest register, in ps at the slow corner.
 set leaf_resize_gates {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}

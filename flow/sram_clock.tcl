@@ -146,6 +146,16 @@ proc leaf_times {leaf} {
     list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
 }
 
+# A smaller leaf can slow its sinks' clock edge past the kit's limit, so where leaf_resize_max_slew is set a
+# candidate must keep every sink's rising slew at the slow corner within it.
+proc leaf_slew_allowed {leaf} {
+    if {![info exists ::leaf_resize_max_slew]} {
+        return 1
+    }
+    set slews [lmap pin [leaf_sinks $leaf] {get_property $pin slew_max_rise}]
+    expr {[tcl::mathfunc::max {*}$slews] <= $::leaf_resize_max_slew}
+}
+
 proc resize_interface_leaves {} {
     set block [ord::get_db_block]
     set leaves [dict create]
@@ -190,7 +200,8 @@ proc resize_interface_leaves {} {
                     continue
                 }
                 lassign [leaf_times $leaf] earliest last
-                if {$last <= $latest && abs($target - $earliest) < [lindex [dict get $best $name] 0]} {
+                if {$last <= $latest && abs($target - $earliest) < [lindex [dict get $best $name] 0]
+                        && [leaf_slew_allowed $leaf]} {
                     dict set best $name [list [expr {abs($target - $earliest)}] $candidate]
                 }
             }
