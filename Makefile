@@ -146,7 +146,8 @@ GRADE_DESIGN := $(GRADE_BUILD)/design.json
 grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FUNC_SDC=$(GRADE_SDC) \
     FLOW_EXTRA_SETTINGS=$(GRADE_SETTINGS) FLOW_FLOORPLAN_DEF=$(FINAL_DEF)
 
-.PHONY: grade grade-synth grade-place grade-route grade-views grade-views-commit grade-own-checks grade-floorplan-check
+.PHONY: grade grade-synth grade-place grade-route grade-views grade-views-commit grade-own-checks grade-floorplan-check \
+    grade-path-classes
 
 $(GRADE_DESIGN): design.json $(GRADE_SDC) scripts/grade_design.py
 	@mkdir -p $(@D)
@@ -176,6 +177,9 @@ grade-floorplan-check: $(FINAL_DEF)
 
 grade-own-checks: $(FINAL_DEF)
 	$(grade_make) own-checks CHECK_FUNC_SDC=$(GRADE_SDC)
+
+grade-path-classes: $(FINAL_DEF)
+	$(grade_make) path-classes CHECK_FUNC_SDC=$(GRADE_SDC) PATH_CLASS_STAGE=$(PATH_CLASS_STAGE)
 
 # equivalence of the placed netlist with the RTL, with scan held off and its outputs taken away
 EQUIV_DIR := $(BUILD)/equiv
@@ -263,20 +267,27 @@ ci: tools-present bench place equiv early floorplan-check pair-ci
 pair-ci: views
 	$(MAKE) --no-print-directory pair-early
 
-# Both levels are built and signed off, the trial after the block, whose passing run it needs, and each ECO of
-# the release is built on the block's layout and signed off with its own configuration. The own checks, the
-# ECOs and the trial run even when the block's run fails, and any failure fails the target.
+# Both levels of both grades are built and signed off, each trial after its block, whose passing run it needs,
+# and each ECO of the release is built on the block's layout and signed off with its own configuration. The own
+# checks, the ECOs, the grade and the trials run even when a block's run fails, and any failure fails the
+# target. SIGNOFF_FLAGS passes --record or --release to every run.
 ECOS := trial video_range
+SIGNOFF_FLAGS ?=
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
-	status=0; signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	status=0; signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	for eco in $(ECOS); do \
 	    $(MAKE) --no-print-directory eco eco-checks eco-views ECO=$$eco || status=1; \
-	    signoff run signoff/$(TOP)_eco_$$eco.toml -j $(SIGNOFF_CORES) || status=1; \
+	    signoff run signoff/$(TOP)_eco_$$eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory pair-final pair-flat || status=1; \
-	signoff run signoff/cup_pair.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/cup_pair.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade grade-views || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory pair-1200-final pair-1200-flat || status=1; \
+	signoff run signoff/cup_pair_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:
@@ -285,7 +296,8 @@ clean:
 # the project's own checks, for what the sign-off command does not measure
 include $(TOOLS_DIR)/simulate.mk
 
-.PHONY: own-checks own-checks-selftest scan-shift xcheck clock-check cell-check spare-check read-port-check read-port-report
+.PHONY: own-checks own-checks-selftest scan-shift xcheck clock-check cell-check spare-check read-port-check read-port-report \
+    path-classes
 
 CHECK_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
@@ -370,6 +382,20 @@ read-port-report: $(CHECK_DEF) $(CHECK_SPEF) scripts/report_read_ports.tcl scrip
 	    $(CHECK_DIR)/read_ports_report.txt || status=1; \
 	exit $$status
 
+# setup by path class at SS, the SLVT share by unit and, once the tree is built, the clock insertion delay
+# Stages before 14_final have no extracted parasitics, so they are estimated from placement.
+PATH_CLASS_STAGE ?= 14_final
+PATH_CLASS_SELFTEST ?= 0
+
+path-classes: CHECK_DEF = $(FLOW_RESULTS)/$(PATH_CLASS_STAGE).def
+path-classes: CHECK_SPEF = $(if $(filter 14_final,$(PATH_CLASS_STAGE)),$(FLOW_RESULTS)/14_final.spef)
+path-classes: CHECK_TREE = $(if $(filter 9_placed,$(PATH_CLASS_STAGE)),0,1)
+path-classes: $(FLOW_RESULTS)/$(PATH_CLASS_STAGE).def scripts/report_path_classes.tcl scripts/open_layout.tcl
+	@mkdir -p $(CHECK_DIR)
+	PATH_CLASS_SELFTEST=$(PATH_CLASS_SELFTEST) \
+	$(call check_layout,report_path_classes,func,SS,$(CHECK_DIR)/path_classes_$(PATH_CLASS_STAGE))
+	cat $(CHECK_DIR)/path_classes_$(PATH_CLASS_STAGE).txt
+
 # clock tree figures at SS and FF, each corner in a session of its own
 # An earlier stage is reported with CHECK_DEF set to its DEF and CHECK_SPEF left empty, and its parasitics are
 # then estimated from placement.
@@ -421,6 +447,9 @@ own-checks-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_DEF) $(PLACE_DEF) sc
 	if $(MAKE) --no-print-directory read-port-report CHECK_SDC=$(SELFTEST_DIR)/func.sdc \
 	    CHECK_DIR=$(SELFTEST_DIR) > $(SELFTEST_DIR)/read_port_report.log 2>&1; then echo "read-port report passed a short period"; false; fi
 	grep -m1 '^FAIL lane [01] row [0-3]: setup slack -' $(SELFTEST_DIR)/read_ports_report.txt
+	if $(MAKE) --no-print-directory path-classes PATH_CLASS_SELFTEST=1 \
+	    CHECK_DIR=$(SELFTEST_DIR) > $(SELFTEST_DIR)/path_classes.log 2>&1; then echo "path-class report passed a class without paths"; false; fi
+	grep -m1 '^FAIL window to tensor: nothing matches -from' $(SELFTEST_DIR)/path_classes_14_final.txt
 	python3 scripts/bad_floorplans.py $(PLACE_DEF) $(SELFTEST_DIR)/floorplans
 	@echo "own-checks-selftest: every check failed on its faulty input"
 

@@ -104,7 +104,8 @@ PAIR_MODES := func shift
 PAIR_CORNERS := SS FF
 
 # $(call flat_timing,VIEW,MODE,CORNER,OUT_DIR,SPEF_STRIPE0,SPEF_STRIPE1)
-flat_timing = FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(4) FLAT_SDC=integration/constraints/$(2).sdc \
+flat_timing = FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(4) \
+    FLAT_SDC=$$(test "$(2)" = func && echo $(PAIR_FUNC_SDC) || echo integration/constraints/$(2).sdc) \
     FLAT_TOP_NETLIST=$(PAIR_FLOW)/13_final.v FLAT_TOP_SPEF=$(PAIR_FLOW)/13_final_SS.spef \
     FLAT_BLOCK_LIB_SS=$(PAIR_VIEWS)/hyannis_cup_slow.lib FLAT_BLOCK_LIB_FF=$(PAIR_VIEWS)/hyannis_cup_fast.lib \
     FLAT_BLOCK_NETLIST=$(PAIR_BLOCK_NETLIST) FLAT_BLOCK_SDC=$(PAIR_BLOCK_SDC) \
@@ -137,6 +138,29 @@ pair-flat-selftest: $(PAIR_FLOW)/13_final.v $(PAIR_FLOW)/13_final_SS.spef integr
 	    grep -m1 '^FAIL u_stripe1: [0-9]* drivers without parasitics' $(PAIR_FLAT_SELFTEST)/flat_func_$${corner}.log; \
 	done
 	@echo "pair-flat-selftest: the flat run failed on a copy without parasitics"
+
+# The trial of the 1.2 GHz speed grade, cup_pair_1200: the same rules on the grade's committed views and layout,
+# with the top's clock at 833 ps, in a folder of its own. Its sign-off reads the grade's block run, so that run
+# comes first (make signoff).
+PAIR_GRADE_BUILD := build/pair_1200
+PAIR_GRADE_DESIGN := $(PAIR_GRADE_BUILD)/design.json
+pair_grade_make = $(MAKE) --no-print-directory PAIR_BUILD=$(PAIR_GRADE_BUILD) PAIR_CONFIG=signoff/cup_pair_1200.toml \
+    PAIR_FUNC_SDC=integration/constraints/func_1200.sdc PAIR_VIEWS=views/$(GRADE) PAIR_BLOCK_BUILD=$(GRADE_BUILD)/flow/views
+
+.PHONY: pair-1200-final pair-1200-flat pair-1200-early
+
+$(PAIR_GRADE_DESIGN): integration/design.json integration/constraints/func_1200.sdc scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py integration/design.json 0.833 integration/constraints/func_1200.sdc $@
+
+pair-1200-final: $(PAIR_GRADE_DESIGN)
+	$(pair_grade_make) pair-final
+
+pair-1200-flat:
+	$(pair_grade_make) pair-flat
+
+pair-1200-early:
+	$(pair_grade_make) pair-early
 
 pair-clean:
 	rm -rf $(PAIR_BUILD) build/signoff/$(PAIR).early

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Design description of a speed grade: the block's, with the core clock's period and target changed.
 
-grade_design.py DESIGN PERIOD_NS SDC OUT   writes OUT from DESIGN with clk at PERIOD_NS and SDC as the flow's
-                                           functional constraints; every path stays relative to the project root
+grade_design.py DESIGN PERIOD_NS SDC OUT   writes OUT from DESIGN with clk at PERIOD_NS and, where DESIGN names the
+                                           flow's constraints, SDC as its functional constraints; every path stays
+                                           relative to the project root
 """
 import json
 import pathlib
@@ -19,7 +20,8 @@ def main():
     clocks[0]["target_ns"] = period
     if not pathlib.Path(sdc).is_file():
         sys.exit(f"grade_design: no constraints {sdc}")
-    design["flow"]["sdc"] = [sdc]
+    if design.get("flow"):
+        design["flow"]["sdc"] = [sdc]
     out.write_text(json.dumps(design, indent=2) + "\n")
 
 
