@@ -1,6 +1,15 @@
 include = ["signoff/hyannis_cup.limits.toml", "signoff/hyannis_cup.common.toml"]
 design = "build/hyannis_cup/eco/video_range/design.json"
 
+# Each configuration states its own modes, since included files add up and none can override another.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # The ECO stage proves the patched layout before it routes it, with layout = "patched".
 [vars]
 layout = "final"
@@ -31,14 +40,6 @@ reason = "a fix after tape-out may change only the metal and via layers, and the
 scheme = "qualified"
 from = ["spare_x189y013_flop_ring_clk_0"]
 reason = "the core reads the holding register only while the synchronized request is high and the acknowledge is low"
-
-# The layout keeps release 1.2's names for these arrays, and the check's RTL reader folds their inner unpacked
-# dimension into one word. On the derivative it pairs the Cb elements' upper bits neither by name nor by function,
-# so the registers behind them rest on its random runs. equiv proves the layout against the synthesis of the same
-# RTL in full.
-[[retimed]]
-registers = ["u_lane*.mix_high[0]*", "u_lane*.isotropic[0]*"]
-reason = "the rtl check's reader names the Cb elements of the lanes' two-dimensional signed arrays apart from the layout"
 
 [[goal]]
 figure = "cells_added"
