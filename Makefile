@@ -10,7 +10,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: tools-present all synth floorplan place cts route final views views-commit pair-ci clock-report equiv frozen-equiv bench early floorplan-check ci signoff clean FORCE
+.PHONY: tools-present all synth floorplan place cts route final views views-commit pair-ci clock-report equiv synth-equiv frozen-equiv bench early floorplan-check ci signoff clean FORCE
 
 all: final
 
@@ -147,7 +147,7 @@ grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FUNC_SDC=$(GRADE_
     FLOW_EXTRA_SETTINGS=$(GRADE_SETTINGS) FLOW_FLOORPLAN_DEF=$(FINAL_DEF)
 
 .PHONY: grade grade-synth grade-place grade-route grade-views grade-views-commit grade-own-checks grade-floorplan-check \
-    grade-path-classes
+    grade-path-classes grade-synth-equiv
 
 $(GRADE_DESIGN): design.json $(GRADE_SDC) scripts/grade_design.py
 	@mkdir -p $(@D)
@@ -178,6 +178,9 @@ grade-floorplan-check: $(FINAL_DEF)
 grade-own-checks: $(FINAL_DEF)
 	$(grade_make) own-checks CHECK_FUNC_SDC=$(GRADE_SDC)
 
+grade-synth-equiv:
+	$(grade_make) synth-equiv
+
 grade-path-classes: $(FINAL_DEF)
 	$(grade_make) path-classes CHECK_FUNC_SDC=$(GRADE_SDC) PATH_CLASS_STAGE=$(PATH_CLASS_STAGE)
 
@@ -189,6 +192,17 @@ equiv: $(PLACE_NETLIST) $(SYNTH_NETLIST)
 	mkdir -p $(EQUIV_DIR)/ref
 	$(call write_reference,$(TOP),$(EQUIV_DIR)/ref,scan_out,$(RTL_FILES))
 	$(call prove_equivalence,$(TOP),$(PLACE_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR),clk ring_clk,scan_en=0,scan_out)
+
+# equivalence of the synthesized netlist with the RTL, for a layout whose rtl check in sign-off rests on random
+# runs or pairs registers by function; sign-off's equiv check proves the layout against this netlist
+SYNTH_EQUIV_DIR := $(BUILD)/synth_equiv
+
+synth-equiv: $(SYNTH_NETLIST)
+	rm -rf $(SYNTH_EQUIV_DIR) && mkdir -p $(SYNTH_EQUIV_DIR)/ref
+	$(call write_reference,$(TOP),$(SYNTH_EQUIV_DIR)/ref,,$(RTL_FILES))
+	($(call prove_equivalence,$(TOP),$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(SYNTH_EQUIV_DIR),clk ring_clk,,)) \
+	    > $(SYNTH_EQUIV_DIR)/proof.log 2>&1 || { tail -20 $(SYNTH_EQUIV_DIR)/proof.log; false; }
+	tail -3 $(SYNTH_EQUIV_DIR)/proof.log
 
 # The RTL changed after the freeze, so it is proved equal to the frozen RTL both ways, each revision against the
 # netlist synthesized from the other. The tensor's and the classifier's arrays were declared anew at
