@@ -533,3 +533,83 @@ and the spare budget were worked through, and one serious fault was found.
        15 gates a value, most of them two-input ORs on the registers'
        inverted outputs.
      - the spare map of run video_range
+
+Release 1.4 review
+------------------
+
+The plan's section on the 1.2 GHz speed grade was read once when it was
+added, against the landed floorplan, constraints, design description,
+sign-off configurations and run records, and the sign-off command's help
+on timing, levels, power and configuration. The port budgets, the crossing
+bound, the reset lengths, scan shift and the block's rebuild byte for byte
+were worked through without a fault. Four serious faults and two minor ones
+were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The floorplan sizes the core from the synthesized cell area at 54%
+       and snaps its height to 2.16 um steps. A synthesis timed at 833 ps
+       with about 1.3% more cell area moves the outline past the 37,250 um2
+       goal, and with it the pins and the M9 straps under the bumps.
+     - serious
+     - The grade reads release 1.2's die, core, macro places and signal
+       pins from release 1.2's final DEF (flow/fixed_floorplan.tcl) and
+       builds the same grid on them. Its starting utilization on its own
+       netlist must stay within 54% plus or minus 1 point, so the repair
+       prefers Vt swaps to upsizing.
+     - the grade's frozen comparison with release 1.2 (ports, pins, pin
+       order, outline, M8 and M9) and its cell and floorplan checks (run
+       grade_branch_reach)
+   * - SG-2
+     - The bench takes its period from the design description's first
+       clock, and the power check runs the workload at the SDC's period
+       within 1%, so with the block's description it fails at 833 ps and
+       every power figure is the 1.125 GHz one.
+     - serious
+     - The grade and its trial have descriptions of their own, written by
+       make from the block's and the trial's with ``clk`` at 0.833 ns.
+     - the grade's full sign-off run, bench, power and drop among it (run
+       grade_branch_reach)
+   * - SG-3
+     - Included files add up and cannot override one another, so a ``func``
+       mode at 833 ps added beside the shared settings' one gives two modes
+       or leaves 888 ps first, and the goal on the period fails on the
+       grade.
+     - serious
+     - The modes moved out of the shared settings into each configuration
+       (block, both ECOs, grade). The grade's goal holds the period figure
+       to 0.833 ns.
+     - the goal failing on the base's constraints (0.888 ns, at most 0.833)
+       and passing on the grade's (run grade_branch_reach)
+   * - SG-4
+     - The trial's levels check finds the block's report by the macro's
+       name, which is ``hyannis_cup`` for both grades, so ``cup_pair_1200``
+       would compare against the base's GDS and take the base's power for
+       each copy.
+     - serious
+     - The trial's macro entry names the grade's report, and make signoff
+       runs the grade's block sign-off before the trial's.
+     - ``cup_pair_1200``'s full sign-off run
+   * - SG-5
+     - An own drop analysis with the macros' figures scaled by the clock
+       ratio would copy a sign-off check.
+     - minor
+     - The scaled drop is an estimate worked out from the recorded drop and
+       power.
+     - the record of run grade_branch_reach
+   * - SG-6
+     - The skew over every sink is 74.8 ps against 80, so useful skew has
+       about 5 ps of room and cannot cover an 18 ps shortfall; the paths to
+       repair are those with less than 55 ps of slack at 888 ps.
+     - minor
+     - Useful skew is not a lever. Synthesis and placement are timed at
+       833 ps from the first run, and the repair prefers Vt swaps.
+     - the record of run grade_branch_reach

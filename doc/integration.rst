@@ -205,3 +205,27 @@ What the trial showed:
 
 No acceptance beyond the trial is claimed: the views have not been read by
 the chip's own flow.
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade (release 1.4) has release 1.2's ports, pins, outline,
+M9 supply pins and LEF, byte for byte, so it takes release 1.2's slot and
+bumps. Its views are in views/hyannis_cup_1200 and are built by ``make
+grade-views``. Its Liberty has the same pins and arcs as release 1.2's. The
+top runs ``clk`` at 833 ps, the port budgets stay as given above, and the
+neighbouring stages should be balanced to the grade's own mean register
+arrival, which its views give.
+
+From the grade's extracted layout, the SRAM clock pins come 230.5 to 245.8
+ps after the ``clk`` pin at SS and the registers 250.7 to 307.6 ps, and
+every SRAM leads its earliest driving register by at least 27.6 ps at FF.
+
+The trial was repeated on the grade's views as ``cup_pair_1200``, with the
+top's clock at 833 ps (``make pair-1200-final pair-1200-flat``). Flat
+timing of the two copies with their final netlists and parasitics passes
+in both modes: setup +28.3 ps at SS and hold +6.0 ps at FF in ``func``,
+and +2,272.4 and +6.3 ps in ``shift``. The slack of every path between a
+slice and a copy agrees with the Liberty views within 2.0 ps. The slices
+are clocked 17.6 to 24.3 ps after the copies' reference register at SS and
+0.4 ps before to 6.0 ps after it at FF.

@@ -596,6 +596,9 @@ func   0.888 ns (1.126 GHz)  10 ns         ``scan_en`` = 0
 shift  5 ns                  5 ns          ``scan_en`` = 1
 =====  ====================  ============  ===============
 
+The 1.2 GHz grade (section Speed grades) runs ``clk`` at 0.833 ns in
+``func`` and is otherwise timed alike.
+
 The two clocks are asynchronous. The crossings are the request and
 status bits into the core side, the acknowledge into the ring side (each
 through ``cup_sync``), and the holding register, read by the core only while
@@ -829,6 +832,29 @@ Release 1.3 is such a fix of release 1.2. It adds the field ``video_range``
 at bit 173 of a 174-bit chain, which clips the output chroma to 64 to 960,
 and its own specification, interface tables and integration notes are part
 of its patch (eco/video_range). This document describes release 1.2.
+
+Speed grades
+------------
+
+Release 1.2 is the 1.125 GHz grade. The 1.2 GHz grade (release 1.4) is
+release 1.2's RTL, function, ports and spare cells, synthesized and laid
+out again with ``clk`` at 833 ps in ``func``. It is a drop-in for the same
+slot: its floorplan takes release 1.2's die and core, macro places, signal
+pins and M8/M9 grid from release 1.2's final DEF, so its LEF is release
+1.2's and a chip takes either grade on the same floorplan and bumps. The
+constraints hold the period as a variable, 888 ps unless the grade's
+constraints set 833 ps before reading them, and the ring-to-core crossing
+and the core reset keep their bound of one core period.
+
+Every other figure holds in absolute terms: the uncertainties, the port
+budgets of 400 and 355 ps and the ring's 5 ns, scan shift at 200 MHz, the
+insertion delay within 350 ps and the skew within 80 ps at SS, the SRAM
+clock lead of at least 25 ps at FF, at most 25% SLVT, signal routing on M1
+to M7 and a drop within 3% per rail. The port budgets are the neighbours',
+so the block's own share of a port path falls by the full 55 ps. The
+grade's starting utilization on its own netlist must stay within 54% plus
+or minus 1 point, which leaves about 2.4% of cell area for a synthesis
+timed at 833 ps, so the repair prefers Vt swaps to upsizing.
 
 RTL freeze
 ----------

@@ -232,10 +232,11 @@ such fix, ``eco/video_range``, was proved so (runs/video_range.rst). On it
 sign-off's rtl check pairs the Cb elements of the lanes' two signed arrays
 with two unpacked dimensions neither by name nor by function, because its
 reader folds their inner dimension into one word while the layout keeps the
-release's names, so its configuration lists them under ``[[retimed]]`` and
-the registers behind them rest on the check's random runs. The equiv check
-proves the patched layout against the synthesis in full, and
-``eco-synth-equiv`` proves that synthesis against the patched RTL.
+release's names. No synthesis moved them, so the item stands as an open
+'tool:' row in signoff/pending rather than under ``[[retimed]]``, and the
+derivative's full run ends SIGNOFF OPEN on it. The equiv check proves the
+patched layout against the synthesis in full, and ``eco-synth-equiv``
+proves that synthesis against the patched RTL.
 
 The route step's check of the router's DRC report is seen to fail twice in
 the selftest. Once a second report named by ``ECO_ROUTE_DRC`` holds a

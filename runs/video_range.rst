@@ -119,9 +119,11 @@ design with no partner, the Cb elements' upper bits of the lanes' arrays
 dimensions. The check's reader names them by a folded word
 (``u_lane0.mix_high[0][74]``), the layout by element and bit
 (``u_lane0.mix_high[0][7][18]``), and on release 1.2 the check paired them
-by function while on the derivative it did not. The configuration now lists
-those RTL registers under ``[[retimed]]``, so what they feed rests on the
-random runs. To prove the whole path, ``make eco-synth-equiv`` proves the
+by function while on the derivative it did not. The configuration listed
+those RTL registers under ``[[retimed]]`` at the release, so what they feed
+rested on the random runs; since release 1.4 the entry is gone and the
+check stands open on a 'tool:' row, because no synthesis moved them
+(runs/speed_grade.rst, where the grade's layout meets the same reader). To prove the whole path, ``make eco-synth-equiv`` proves the
 synthesis of the patched RTL equal to the patched RTL with the equivalence
 checker (EQUIVALENT, 33 s), and the same proof of release 1.2's synthesis
 against the patched RTL finds the difference (NOT-EQUIVALENT, ``make

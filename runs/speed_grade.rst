@@ -1,0 +1,202 @@
+The 1.2 GHz speed grade
+=======================
+
+Run grade_branch_reach is the layout of release 1.4, the 1.2 GHz grade of
+release 1.2's design. It is release 1.2's RTL, synthesized and laid out
+with ``clk`` at 833 ps in ``func`` (constraints/func_1200.sdc), in release
+1.2's die, core, macro places, signal pins and M8/M9 grid, which the
+floorplan stages read from release 1.2's final DEF. The settings that
+differ from the block's are in flow/grade_1200.tcl, and make builds the
+grade into build/hyannis_cup_1200 (``make grade grade-views``). The block's
+netlist, final DEF (SHA-256 337e1ac0...0ca90), SDC view and GDS rebuild
+byte for byte from the same commit.
+
+.. image:: speed_grade.png
+   :width: 480
+
+Synthesis and placement at 833 ps
+---------------------------------
+
+Synthesis timed at 833 ps gives 38,015 cells (release 1.2: 37,696) and
+5,649.7 um2 of standard cells (5,617.5), 0.57% more, with 11.2% of them
+SLVT (7.7%); its estimate meets the clock with 2 ps to spare. In the fixed
+core the starting utilization is 54.15% by the floorplan check and 54.63%
+by the cell check (release 1.2: 54.11% and 54.54%), within 54% plus or
+minus 1 point. Every layout attempt below shares this placement (the placed
+DEF has the same SHA-256 in each), because the changes are all in the clock
+tree stage.
+
+Setup by path class at SS (scripts/report_path_classes.tcl), in ps:
+
+====================  =======  ==========  =========  =============
+path class            placed   global      final      release 1.2
+                               route                  final
+====================  =======  ==========  =========  =============
+window to tensor      +59.1    +22.5       +28.3      +30.0
+classifier to lanes   +105.6   +77.5       +74.4      +66.3
+SRAM read data        +403.7   +387.5      +431.6     +478.4
+inputs to registers   +145.3   +87.0       +96.5      +130.3
+registers to outputs  +178.9   +135.4      +200.8     +196.3
+whole design          +52.9    +22.5       +28.3      +30.0
+====================  =======  ==========  =========  =============
+
+The placed column has ideal clocks and the others the built tree, all with
+parasitics estimated but the final one. No endpoint fails at any stage.
+The worst path of the grade is the same class as release 1.2's, the window
+into the tensor's magnitude registers. The repair reached 833 ps with Vt
+swaps and sizing and no upsizing pass of its own: the SLVT share as placed
+rises from 7.1% to 9.2% (3,953 of 42,427 cells), most in the tensor (22.0%),
+the window (17.0%), the classifier (12.5%) and the lanes (10.1% and 9.7%).
+These shares count the cells that carry a unit's name, which are the
+registers, clock gates and named cells; 32,367 gates that synthesis named
+by number count under the top, at 9.7%.
+
+The clock tree
+--------------
+
+Three attempts were made on the tree; each was judged at global route and
+then on the extracted layout with the own clock check (scripts/check_clocks.tcl).
+
+============================  ========  =========  ===========  ============
+attempt                       skew SS   least      insertion    clock slew
+                              (ps)      lead FF    SS (ps)      TT (ps)
+                                        (ps)
+============================  ========  =========  ===========  ============
+grade_first                   78.5      21.0       293.0        68.9 (fail)
+grade_leaf_slew               78.6      23.2       293.3        not measured
+grade_branch_reach            72.9      27.6       307.6        54.1
+release 1.2 (spare_cells)     74.8      26.5       281.0        54.7
+============================  ========  =========  ===========  ============
+
+grade_first uses the block's settings. Sign-off's clocks check failed on
+the clock slew at TT, 68.9 ps against 60 on 195 pins: eight interface
+leaves, resized towards the latest register to give the SRAMs their lead,
+had become ICGx2 cells driving 24 to 26 sinks. The own check found the
+leads of bank 2's and bank 3's wide SRAMs at 21.0 and 24.5 ps. Bank 2's
+earliest driving register, ``address[1]``, sat alone on a gate clone at the
+north edge, 33 ps before the latest register, because no other clone of its
+gate lay within 30 um. The rest of the run met every target: sign-off setup
++35.8 ps and hold +9.8 ps.
+
+grade_leaf_slew bounds the resized leaves' sink slew to 80 ps at SS on
+placement estimates and lets the lone clone join its gate's nearest full
+clone, 32 um away, with up to six sinks over the cluster size. Bank 2's
+lead rose to 27.6 ps, but bank 3's wide SRAM fell to 23.2 ps. In the same
+run without the join, bank 3's buffer came out a size larger and gave 26.5
+ps at 79.8 ps of skew, while bank 2 kept 22.2 ps. Each wide SRAM's buffer
+stood beside its tree node, 40 to 70 um from the SRAM's clock pin, and at
+FF the wire it drives takes the lead that a larger size gives at SS, so no
+size met both targets. Side trials did not help: clones of up to eight
+sinks joined as small ones left 19 clones alone, the SRAM branches hung two
+levels above the leaves gave bank 3's wide SRAM 12.4 ps, and other sizing
+targets moved the choice of size, not the trade.
+
+grade_branch_reach puts each SRAM's buffer three quarters of the way from
+its tree node to the SRAM's pin, so the tree buffer above drives most of
+the branch wire. At the pin the smallest buffer still gave 36 ps of lead
+and over 80 ps of skew at global route, and at half way the leads were 25.2
+to 30.4 ps. At three quarters every lead is 27.6 to 33.2 ps at FF and the
+skew 72.9 ps at SS, and the insertion delay grows to 307.6 ps, within 350.
+Useful skew was not tried: the skew over every sink leaves a few ps and the
+register paths needed none.
+
+==========================  ==========  ==========
+SRAM                        lead at FF  release 1.2
+==========================  ==========  ==========
+bank 0 narrow               31.2 ps     33.7 ps
+bank 0 wide                 30.3 ps     33.4 ps
+bank 1 narrow               27.6 ps     37.3 ps
+bank 1 wide                 31.8 ps     35.2 ps
+bank 2 narrow               33.2 ps     29.0 ps
+bank 2 wide                 31.0 ps     26.5 ps
+bank 3 narrow               28.1 ps     31.0 ps
+bank 3 wide                 27.9 ps     26.8 ps
+==========================  ==========  ==========
+
+Hold
+----
+
+The hold repair at FF runs as in release 1.1, with the LVT hold cells
+allowed. The grade holds 595 hold buffers against release 1.2's 1,670
+(scripts/count_hold_buffers.tcl): 18 at SRAM inputs (1,151), 444 at data
+inputs of flops (371), 67 at scan inputs (59) and 66 at logic inputs (73).
+The fall is at the SRAM inputs. How the new SRAM branches change each
+SRAM input's hold was not traced path by path.
+
+Sign-off and the own checks
+---------------------------
+
+The full sign-off run with ``--record`` ends SIGNOFF OPEN: 30 checks pass
+and ``rtl`` fails on a listed 'tool:' row. Its reader folds the inner
+unpacked dimension of the lanes' signed arrays ``mix_high`` and
+``isotropic`` into one word, so it pairs their elements by function, and on
+this layout it leaves 80 upper bits unpaired on each side, all repeating a
+sign bit, and then reads 20 chroma registers as different::
+
+    fail registers: 20 of 9505 registers' next states differ from the RTL: u_lane0.chroma[10], ...
+    note: 80 registers of the RTL have no partner: u_lane1.mix_high[1][74], ...
+    note: 80 registers of the final netlist have no partner: u_lane0.isotropic[1][2][13], ...
+
+On grade_first the same check paired them and passed. Sign-off's equiv
+check proves the grade's layout equal to its synthesis, and ``make
+grade-synth-equiv`` proves that synthesis equal to the RTL (EQUIVALENT,
+exit 0), so the chain is proved in full.
+
+The run's lines, from ``signoff run signoff/hyannis_cup_1200.toml -j 8
+--record`` on commit 6e62e87 (20 min)::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    OPEN  rtl          5 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF OPEN hyannis_cup_1200 (not signed off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
+    figures: ... cell_area_um2=6954.5 power_mw=69.698 period_ns=0.833 setup_slack_ns=0.034153 hold_slack_ns=0.008753
+
+==============================  ==================  ==================
+figure                          release 1.2         grade
+==============================  ==================  ==================
+setup at SS, hold at FF         +37.3 ps, +9.0 ps   +34.2 ps, +8.8 ps
+register skew (sign-off)        28.8 ps             44.6 ps
+port register skew              12.4 ps             27.9 ps
+clock slew at TT, worst         54.7 ps             54.1 ps
+static drop, VDD and VSS        1.75%, 1.57%        1.83%, 1.64%
+power at TT                     66.38 mW            69.70 mW
+workload                        19.06 us            18.12 us
+cells as placed                 42,950              42,427
+coverage, lines and branches    99.7%, 98.9%        99.7%, 98.5%
+==============================  ==================  ==================
+
+The register skew misses the plan's 35 ps, which no requirement sets: the
+interface leaves of the line buffer are resized to clock their registers
+just ahead of the latest register, for the SRAM leads, and the SRAM
+branches' wire on the tree node above the line buffer delays its half of
+the tree. The registers of the line buffer's banks come 263.9 to 307.6 ps
+after the pin at SS, every other unit's within 259.7 to 295.5 ps (the own
+clock report). The port registers' 27.9 ps stays within sign-off's bar of
+30 ps for ASAP7.
+
+Every own check passes on the layout (``make grade-own-checks``): scan
+shift through all nine chains, the four-state check, the clock check in
+both modes at SS, TT and FF, SLVT 9.32% and utilization 54.64%, spares
+within a pitch of every unit (at least 153 gates and 10 flops), and all
+eight read ports at SS (worst setup +74.4 ps, worst hold +33.1 ps).
+
+The goal on the period was seen to fail on the block's constraints
+(``-D func_sdc=constraints/func.sdc``, checks slack, placement and goals)::
+
+    fail period_ns: 0.888 (at most 0.833)
+
+LEF and Liberty
+---------------
+
+The grade's LEF equals release 1.2's byte for byte, obstructions included,
+so a chip takes either grade on the same floorplan. Its Liberty views have
+the same 136 pins and 273 arcs at every corner (scripts/compare_arcs.py
+``--strict``). The largest changes are the scan outputs' clock-to-output
+arcs (up to 69.4 ps either way at SS, from the chains' new order), the
+setup of ``vin_valid`` at SS (98.5 to 43.3 ps) and the minimum period of
+``clk`` (858.6 to 804.8 ps).
