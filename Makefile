@@ -147,7 +147,7 @@ grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FUNC_SDC=$(GRADE_
     FLOW_EXTRA_SETTINGS=$(GRADE_SETTINGS) FLOW_FLOORPLAN_DEF=$(FINAL_DEF)
 
 .PHONY: grade grade-synth grade-place grade-route grade-views grade-views-commit grade-own-checks grade-floorplan-check \
-    grade-path-classes grade-synth-equiv
+    grade-path-classes grade-synth-equiv grade-early grade-ci
 
 $(GRADE_DESIGN): design.json $(GRADE_SDC) scripts/grade_design.py
 	@mkdir -p $(@D)
@@ -180,6 +180,14 @@ grade-own-checks: $(FINAL_DEF)
 
 grade-synth-equiv:
 	$(grade_make) synth-equiv
+
+# constraints and taps of the grade's placement and of its trial's, and the grade's floorplan against its targets
+grade-early: $(FINAL_DEF) $(GRADE_DESIGN)
+	$(grade_make) early CONFIG=$(GRADE_CONFIG)
+
+grade-ci: grade-early grade-floorplan-check
+	$(MAKE) --no-print-directory grade-views
+	$(MAKE) --no-print-directory pair-1200-early
 
 grade-path-classes: $(FINAL_DEF)
 	$(grade_make) path-classes CHECK_FUNC_SDC=$(GRADE_SDC) PATH_CLASS_STAGE=$(PATH_CLASS_STAGE)
@@ -275,7 +283,7 @@ early: $(PLACE_DEF)
 floorplan-check: $(PLACE_DEF)
 	FLOORPLAN_DEF=$(PLACE_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl
 
-ci: tools-present bench place equiv early floorplan-check pair-ci
+ci: tools-present bench place equiv early floorplan-check pair-ci grade-ci
 
 # The trial's early run reads the block's views, so the block is built to its views first.
 pair-ci: views

@@ -159,7 +159,7 @@ pair-1200-final: $(PAIR_GRADE_DESIGN)
 pair-1200-flat:
 	$(pair_grade_make) pair-flat
 
-pair-1200-early:
+pair-1200-early: $(PAIR_GRADE_DESIGN)
 	$(pair_grade_make) pair-early
 
 pair-clean:
