@@ -13,6 +13,20 @@ cup_pair,setup_slack_ns,0.052664
 cup_pair,synth_cells,1360
 cup_pair,timed_endpoints,2298
 cup_pair,wire_length_um,20242.3
+cup_pair_1200,bench_cycles,21571
+cup_pair_1200,cell_area_um2,324.536
+cup_pair_1200,core_area_um2,99115.8
+cup_pair_1200,die_area_um2,101868
+cup_pair_1200,excepted_endpoints,32
+cup_pair_1200,exceptions,10
+cup_pair_1200,hold_slack_ns,0.00525
+cup_pair_1200,max_delays_ns,15.833
+cup_pair_1200,period_ns,0.833
+cup_pair_1200,power_mw,140.933
+cup_pair_1200,setup_slack_ns,0.035465
+cup_pair_1200,synth_cells,1361
+cup_pair_1200,timed_endpoints,2298
+cup_pair_1200,wire_length_um,21306.4
 hyannis_cup,bench_cycles,21328
 hyannis_cup,bench_first_output_ns,2351
 hyannis_cup,bench_last_output_ns,16899
@@ -30,6 +44,23 @@ hyannis_cup,setup_slack_ns,0.037327
 hyannis_cup,synth_cells,37696
 hyannis_cup,timed_endpoints,41844
 hyannis_cup,wire_length_um,326873
+hyannis_cup_1200,bench_cycles,21582
+hyannis_cup_1200,bench_first_output_ns,2321
+hyannis_cup_1200,bench_last_output_ns,15984
+hyannis_cup_1200,bench_pixels_per_kcycle,2000
+hyannis_cup_1200,cell_area_um2,6954.54
+hyannis_cup_1200,core_area_um2,35395.8
+hyannis_cup_1200,die_area_um2,37084.3
+hyannis_cup_1200,excepted_endpoints,992
+hyannis_cup_1200,exceptions,18
+hyannis_cup_1200,hold_slack_ns,0.008753
+hyannis_cup_1200,max_delays_ns,15.833
+hyannis_cup_1200,period_ns,0.833
+hyannis_cup_1200,power_mw,69.6975
+hyannis_cup_1200,setup_slack_ns,0.034153
+hyannis_cup_1200,synth_cells,38015
+hyannis_cup_1200,timed_endpoints,41798
+hyannis_cup_1200,wire_length_um,326563
 hyannis_cup_eco_trial,bench_cycles,21328
 hyannis_cup_eco_trial,bench_first_output_ns,2351
 hyannis_cup_eco_trial,bench_last_output_ns,16899
