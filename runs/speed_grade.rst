@@ -200,3 +200,32 @@ the same 136 pins and 273 arcs at every corner (scripts/compare_arcs.py
 arcs (up to 69.4 ps either way at SS, from the chains' new order), the
 setup of ``vin_valid`` at SS (98.5 to 43.3 ps) and the minimum period of
 ``clk`` (858.6 to 804.8 ps).
+
+The trial of the grade
+----------------------
+
+``cup_pair_1200`` lays out the trial again on the grade's views with the
+top's clock at 833 ps (``make pair-1200-final pair-1200-flat``), and its
+configuration names the grade's block report for the levels check. The
+full run with ``--record`` on commit 6e62e87 ends SIGNOFF OPEN with 28
+checks passed and ``levels`` open, because the grade's own run is open on
+its 'tool:' row::
+
+    OPEN  levels       0 of 1 items passed
+            fail hyannis_cup: build/signoff/hyannis_cup_1200/report.json says OPEN [open: listed at the block's level]
+    PASS  power        4 of 4 items passed
+            note: each hyannis_cup counts with the 69.7 mW of its own run
+
+=========================  ==================  ==================
+figure                     cup_pair            cup_pair_1200
+=========================  ==================  ==================
+setup at SS, hold at FF    +52.7 ps, +6.9 ps   +35.5 ps, +5.3 ps
+power at TT                134.23 mW           140.93 mW
+static drop, VDD           1.88%               1.99%
+flat, func                 +30.0 ps, +8.4 ps   +28.3 ps, +6.0 ps
+flat, shift                +2,266.2, +8.4 ps   +2,272.4, +6.3 ps
+=========================  ==================  ==================
+
+The flat rows are the project's own timing of both copies with their final
+netlists and parasitics, setup at SS and hold at FF; the slack of every
+path between a slice and a copy agrees with the Liberty views within 2.0 ps.
