@@ -100,6 +100,29 @@ skew 72.9 ps at SS, and the insertion delay grows to 307.6 ps, within 350.
 Useful skew was not tried: the skew over every sink leaves a few ps and the
 register paths needed none.
 
+Each attempt's final layout by path class at SS, with the SLVT share and
+the insertion delay at the lanes' registers and the SRAM pins, early to
+late (scripts/report_path_classes.tcl), in ps:
+
+=======================  ===========  ===============  ==================
+figure                   grade_first  grade_leaf_slew  grade_branch_reach
+=======================  ===========  ===============  ==================
+window to tensor         +33.2        +43.0            +28.3
+classifier to lanes      +58.4        +86.6            +74.4
+SRAM read data           +428.2       +424.2           +431.6
+inputs to registers      +75.0        +95.9            +96.5
+registers to outputs     +195.2       +173.0           +200.8
+whole design             +30.5        +42.5            +28.3
+SLVT share               9.2%         9.5%             9.3%
+lanes' registers         249.3-276.4  250.2-276.9      254.7-281.7
+SRAM clock pins          210.9-242.6  211.3-232.6      230.5-245.8
+=======================  ===========  ===============  ==================
+
+The worst path moves between the window, the tensor and lane 1's blend as
+the tree changes, and none misses. The SRAM branches of grade_branch_reach
+clock the SRAMs 10 to 30 ps later than the other two, nearer the registers,
+which is where the skew over every sink falls.
+
 ==========================  ==========  ==========
 SRAM                        lead at FF  release 1.2
 ==========================  ==========  ==========
