@@ -43,9 +43,12 @@ whole design          +52.9    +22.5       +28.3      +30.0
 The placed column has ideal clocks and the others the built tree, all with
 parasitics estimated but the final one. No endpoint fails at any stage.
 The worst path of the grade is the same class as release 1.2's, the window
-into the tensor's magnitude registers. The repair reached 833 ps with Vt
-swaps and sizing and no upsizing pass of its own: the SLVT share as placed
-rises from 7.1% to 9.2% (3,953 of 42,427 cells), most in the tensor (22.0%),
+into the tensor's magnitude registers. The repair at placement changed
+3,728 cells, 2,174 of them by a Vt swap, 833 to a larger size and 721 to a
+smaller one (release 1.2: 1,541, 1,069 and 538), and the repair after the
+tree 3,277 (1,968, 715 and 594), so the cell area as placed is 6,954.5 um2
+against release 1.2's 6,989.9 um2. The SLVT share as placed
+rises from 7.1% to 9.3% (3,953 of 42,427 cells), most in the tensor (22.0%),
 the window (17.0%), the classifier (12.5%) and the lanes (10.1% and 9.7%).
 These shares count the cells that carry a unit's name, which are the
 registers, clock gates and named cells; 32,367 gates that synthesis named
