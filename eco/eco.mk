@@ -135,13 +135,16 @@ $(ECO_DIR)/equiv.sha256: $(ECO_DIR)/patched.def $(ECO_SOURCE_DIR)/design.json $(
 	@test -f $(ECO_CONFIG) || { echo "no sign-off configuration $(ECO_CONFIG) for the fix"; exit 1; }
 	$(call eco_stamp,$(ECO_SIGNOFF_VERSION),$(ECO_SYNTH_NETLIST) $$(python3 scripts/eco_design.py --files $(ECO_SOURCE_DIR)))
 
-$(ECO_DIR)/equiv/passed: $(ECO_DIR)/equiv.sha256 $(ECO_DESIGN) $(ECO_SYNTH_NETLIST)
+# The rtl check may stand open on a row of signoff/pending, as it does for a fix whose registers the check's reader
+# cannot pair; the proof of the fix's synthesis against its RTL then stands in, so it is made first.
+$(ECO_DIR)/equiv/passed: $(ECO_DIR)/equiv.sha256 $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_EQUIV_DIR)/passed
 	date +%s > $(ECO_DIR)/equivalence.start
 	rm -rf $(ECO_DIR)/equiv && mkdir -p $(ECO_DIR)/equiv
 	signoff run $(ECO_CONFIG) -j $(ECO_THREADS) --only equiv,rtl -D layout=patched --out $(ECO_PROOF_DIR) \
 	    | tee $(ECO_DIR)/equiv/signoff.log
 	python3 -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
-	    bad = [name for name in ("equiv", "rtl") if checks.get(name, {}).get("status") != "pass"]; \
+	    allowed = {"equiv": ("pass",), "rtl": ("pass", "open")}; \
+	    bad = [name for name in allowed if checks.get(name, {}).get("status") not in allowed[name]]; \
 	    sys.exit("eco: the patched layout fails " + ", ".join(bad) if bad else 0)' $(ECO_PROOF_DIR)/report.json
 	cp $(ECO_DIR)/equiv.sha256 $@
 	$(call eco_time,equivalence)
