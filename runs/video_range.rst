@@ -436,6 +436,30 @@ byte for byte as before, and the full runs on the new GDS ended:
 Every figure of the four runs equals its row in runs/signoff.csv to the
 recorded rounding.
 
+The rtl check as a 'tool:' row
+-------------------------------
+
+The configuration listed the lanes' Cb registers under ``[[retimed]]``,
+although no synthesis moved them. Since release 1.4 the entry is gone and
+the rtl check stands open on a 'tool:' row of signoff/pending. Run alone,
+the check then reads::
+
+    OPEN  rtl          5 of 6 items passed
+            fail registers: 20 of 9496 registers' next states differ from the RTL: u_lane0.chroma[0], ... [open: tool: ...]
+            note: 80 registers of the RTL have no partner: u_lane1.mix_high[0][74], ...
+            note: 80 registers of the final netlist have no partner: u_lane0.isotropic[0][2][13], ...
+
+The ECO stage's proof asked both checks to pass, so ``make eco
+ECO=video_range`` stopped there on the sources of commit 6e62e87. Since
+commit ccedccd the proof accepts the rtl check open on a listed row, and
+``make eco-synth-equiv`` runs first to stand in. The stage then rebuilt the
+patched layout with the same final DEF (SHA-256 2b7daeff...). The full run
+with ``--record`` ends::
+
+    SIGNOFF OPEN hyannis_cup_eco_video_range (not signed off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
+
+with every figure equal to its row.
+
 Not checked
 -----------
 
