@@ -136,8 +136,10 @@ $(ECO_DIR)/equiv.sha256: $(ECO_DIR)/patched.def $(ECO_SOURCE_DIR)/design.json $(
 	$(call eco_stamp,$(ECO_SIGNOFF_VERSION),$(ECO_SYNTH_NETLIST) $$(python3 scripts/eco_design.py --files $(ECO_SOURCE_DIR)))
 
 # The rtl check may stand open on a row of signoff/pending, as it does for a fix whose registers the check's reader
-# cannot pair; the proof of the fix's synthesis against its RTL then stands in, so it is made first.
-$(ECO_DIR)/equiv/passed: $(ECO_DIR)/equiv.sha256 $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_EQUIV_DIR)/passed
+# cannot pair; the proof of the fix's synthesis against its RTL then stands in, so a fix with a source patch makes
+# it first. A function-neutral patch keeps the release's synthesis and has no such proof of its own.
+$(ECO_DIR)/equiv/passed: $(ECO_DIR)/equiv.sha256 $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) \
+    $(if $(ECO_SOURCE_PATCH),$(ECO_SYNTH_EQUIV_DIR)/passed)
 	date +%s > $(ECO_DIR)/equivalence.start
 	rm -rf $(ECO_DIR)/equiv && mkdir -p $(ECO_DIR)/equiv
 	signoff run $(ECO_CONFIG) -j $(ECO_THREADS) --only equiv,rtl -D layout=patched --out $(ECO_PROOF_DIR) \
