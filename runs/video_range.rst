@@ -460,6 +460,24 @@ with ``--record`` ends::
 
 with every figure equal to its row.
 
+A clean clone of commit ccedccd, with an empty build folder and ``make
+signoff SIGNOFF_FLAGS=--release`` alone, rebuilt release 1.2's final DEF
+(337e1ac0...) and the derivative's (2b7daeff...), passed the derivative's
+ECO checks and views, and ended its run with the release bars on the open
+row alone::
+
+    PASS  rebuilt      4 of 4 items passed
+    PASS  frozen       9 of 9 items passed
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 20 of 9496 registers' next states differ from the RTL: ... [open: tool: ...]
+    PASS  record       19 of 19 items passed
+    SIGNOFF FAIL hyannis_cup_eco_video_range (not signed off): 29 passed; failed: rtl; not applicable: lock, antenna, levels, faults
+
+The clone lay outside the project's workspace, so the lock check had no
+locked files to compare. In the same run the block ended SIGNOFF PASS with
+the release bars (29 checks), and the ECO trial's step stopped at its proof
+on a prerequisite that commit 53547a6 mends.
+
 Not checked
 -----------
 
