@@ -475,8 +475,9 @@ row alone::
 
 The clone lay outside the project's workspace, so the lock check had no
 locked files to compare. In the same run the block ended SIGNOFF PASS with
-the release bars (29 checks), and the ECO trial's step stopped at its proof
-on a prerequisite that commit 53547a6 mends.
+the release bars (29 checks), ``cup_pair`` too (28 checks, its record equal),
+and the ECO trial's step stopped at its proof on a prerequisite that commit
+53547a6 mends. The run had not reached the grade when the session ended.
 
 Not checked
 -----------
