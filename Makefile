@@ -147,7 +147,7 @@ grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FUNC_SDC=$(GRADE_
     FLOW_EXTRA_SETTINGS=$(GRADE_SETTINGS) FLOW_FLOORPLAN_DEF=$(FINAL_DEF)
 
 .PHONY: grade grade-synth grade-place grade-route grade-views grade-views-commit grade-own-checks grade-floorplan-check \
-    grade-path-classes grade-synth-equiv grade-early grade-ci
+    grade-path-classes grade-sram-hold grade-synth-equiv grade-early grade-ci
 
 $(GRADE_DESIGN): design.json $(GRADE_SDC) scripts/grade_design.py
 	@mkdir -p $(@D)
@@ -191,6 +191,9 @@ grade-ci: grade-early grade-floorplan-check
 
 grade-path-classes: $(FINAL_DEF)
 	$(grade_make) path-classes CHECK_FUNC_SDC=$(GRADE_SDC) PATH_CLASS_STAGE=$(PATH_CLASS_STAGE)
+
+grade-sram-hold: $(FINAL_DEF)
+	$(grade_make) sram-hold SRAM_HOLD_STAGE=$(SRAM_HOLD_STAGE)
 
 # equivalence of the placed netlist with the RTL, with scan held off and its outputs taken away
 EQUIV_DIR := $(BUILD)/equiv
@@ -319,7 +322,7 @@ clean:
 include $(TOOLS_DIR)/simulate.mk
 
 .PHONY: own-checks own-checks-selftest scan-shift xcheck clock-check cell-check spare-check read-port-check read-port-report \
-    path-classes
+    path-classes sram-hold
 
 CHECK_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
@@ -417,6 +420,17 @@ path-classes: $(FLOW_RESULTS)/$(PATH_CLASS_STAGE).def scripts/report_path_classe
 	PATH_CLASS_SELFTEST=$(PATH_CLASS_SELFTEST) \
 	$(call check_layout,report_path_classes,func,SS,$(CHECK_DIR)/path_classes_$(PATH_CLASS_STAGE))
 	cat $(CHECK_DIR)/path_classes_$(PATH_CLASS_STAGE).txt
+
+# hold at the SRAM inputs as the flow's hold repair finds it: a stage's database with its hold buffers taken out,
+# opened in the router's session as the flow opens it (scripts/report_sram_hold.tcl)
+SRAM_HOLD_STAGE ?= 10_clock_tree
+PNR_CHECKS_sram_hold_$(SRAM_HOLD_STAGE) := clocked
+
+sram-hold: $(FLOW_RESULTS)/$(SRAM_HOLD_STAGE).odb scripts/report_sram_hold.tcl flow/corners.tcl $(FLOW_COMMON)
+	@mkdir -p $(CHECK_DIR)
+	SRAM_HOLD_STAGE=$(SRAM_HOLD_STAGE) SRAM_HOLD_REPORT=$(CHECK_DIR)/sram_hold_$(SRAM_HOLD_STAGE).txt \
+	    $(call run_pnr_step,scripts/report_sram_hold.tcl,sram_hold_$(SRAM_HOLD_STAGE))
+	cat $(CHECK_DIR)/sram_hold_$(SRAM_HOLD_STAGE).txt
 
 # clock tree figures at SS and FF, each corner in a session of its own
 # An earlier stage is reported with CHECK_DEF set to its DEF and CHECK_SPEF left empty, and its parasitics are

@@ -146,8 +146,68 @@ The hold repair at FF runs as in release 1.1, with the LVT hold cells
 allowed. The grade holds 595 hold buffers against release 1.2's 1,670
 (scripts/count_hold_buffers.tcl): 18 at SRAM inputs (1,151), 444 at data
 inputs of flops (371), 67 at scan inputs (59) and 66 at logic inputs (73).
-The fall is at the SRAM inputs. How the new SRAM branches change each
-SRAM input's hold was not traced path by path.
+The fall is at the SRAM inputs.
+
+Where the SRAM inputs' hold buffers come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+scripts/count_hold_buffers.tcl on the stages of both layouts shows that
+every hold buffer at an SRAM input is placed by the first hold repair,
+after the clock tree; the count does not change after that stage:
+
+=====================  ===================  ===================
+stage                  release 1.2          grade
+=====================  ===================  ===================
+after the clock tree   1,151 of 1,385       18 of 328
+after global routing   1,151 of 1,670       18 of 595
+final                  1,151 of 1,670       18 of 595
+=====================  ===================  ===================
+
+``make sram-hold`` and ``make grade-sram-hold``
+(scripts/report_sram_hold.tcl) open the database after the clock tree in
+the router's session as the flow opens it (slow and fast corners,
+parasitics estimated from placement), take out the hold buffers of that
+stage again (1,352 and 294) and read the SRAM inputs' hold before repair.
+"lead" is the earliest clock arrival at the registers that drive the SRAM
+less the SRAM's own, so a negative lead is an SRAM clocked after its
+registers; the last columns count the inputs below 0 ps and below the
+flow's hold margin of 10 ps:
+
+==============  ==============================  ==============================
+SRAM            release 1.2: lead, < 0, < 10    grade: lead, < 0, < 10
+==============  ==============================  ==============================
+bank 0 wide     +20.4 ps, 0, 1                  +34.0 ps, 0, 0
+bank 1 wide     +32.2 ps, 0, 0                  +35.2 ps, 0, 0
+bank 2 wide     -30.5 ps, 255, 256              +31.3 ps, 0, 0
+bank 3 wide     -35.1 ps, 255, 257              +22.9 ps, 0, 0
+bank 0 narrow   -0.4 ps, 9, 16                  +26.6 ps, 0, 0
+bank 1 narrow   +12.3 ps, 10, 31                +20.7 ps, 0, 11
+bank 2 narrow   -17.0 ps, 40, 40                +27.1 ps, 0, 0
+bank 3 narrow   -4.4 ps, 32, 39                 +21.2 ps, 0, 0
+all eight       601 below 0, 640 below 10       0 below 0, 11 below 10
+==============  ==============================  ==============================
+
+The worst input of release 1.2's bank 2 wide SRAM, ``wd_in[14]`` from
+``u_linebuf.u_bank[2].pending_luma[18]``, is launched at 180.1 ps and
+arrives at 233.8 ps (38.7 ps clock to output, 15.0 ps of data path), while
+the SRAM is clocked at 203.2 ps and needs 73.1 ps of hold and uncertainty
+after it: -42.5 ps. In release 1.2 the SRAM clock buffer stands beside its
+tree node after the clock tree, and the long wire from it to the macro
+clocks banks 2 and 3 late; the sizing of the SRAM clock buffers at global
+routing (flow/sram_clock.tcl) then moves every SRAM ahead of its registers
+(the sign-off leads of 26.5 ps and more above), but the 1,151 hold buffers
+that the first repair put in stay, now with margin to spare. In the grade
+the SRAM clock buffer stands three quarters of the way from its node to
+the macro from the start (``sram_clock_buffer_reach``, run
+grade_branch_reach), every SRAM is already ahead of its registers when the
+first repair runs, and only bank 1's narrow SRAM has inputs inside the
+margin, which 18 buffers mend. The buffers of release 1.2 are therefore an
+artefact of the order of the flow's steps, not of the block's hold: a
+release of the base that placed its SRAM clock buffers as the grade does
+could leave out most of them, which this release does not try, since
+release 1.2's layout stays as it is. The report is a trace, with no bar
+of its own; it stops with a FAIL line if it finds fewer than eight SRAMs,
+an SRAM input without timing or a hold buffer it cannot take out.
 
 Sign-off and the own checks
 ---------------------------
