@@ -315,3 +315,76 @@ flat, shift                +2,266.2, +8.4 ps   +2,272.4, +6.3 ps
 The flat rows are the project's own timing of both copies with their final
 netlists and parasitics, setup at SS and hold at FF; the slack of every
 path between a slice and a copy agrees with the Liberty views within 2.0 ps.
+
+Release runs on one commit
+--------------------------
+
+A clean clone of commit 500aca6 in a new build folder ran ``make signoff``,
+which built every layout of the release and ran the project's own checks
+on each: the block's (``make own-checks``), both fixes' (``make eco-checks``),
+the grade's (``make grade-own-checks``) and the flat timing of both trials
+in both modes. No step failed. The sign-off runs inside it stopped at once,
+because the command refuses ``--record`` and ``--release`` in one run, so
+each configuration was then run twice on the databases that this build
+made, with ``-j 7`` and two runs side by side, first with ``--record`` and
+then with ``--release``. Each layout came out byte for byte as in the
+working build folder:
+
+===========================  ================================
+layout                       final DEF, SHA-256
+===========================  ================================
+release 1.2 (block)          337e1ac0...0ca90
+ECO trial                    1376a461...aad3f
+release 1.3 (derivative)     2b7daeff...6ce4f
+1.2 GHz grade                5e9bfad6...7b58a
+cup_pair                     1a267449...42c59
+cup_pair_1200                b625dd53...956d0
+===========================  ================================
+
+==============================  =====================================  =====================================
+configuration                   ``--record``                           ``--release``
+==============================  =====================================  =====================================
+hyannis_cup                     PASS, 28 passed                        PASS, 29 passed
+hyannis_cup_eco_trial           PASS, 28 passed                        PASS, 29 passed
+cup_pair                        PASS, 27 passed                        PASS, 28 passed
+hyannis_cup_eco_video_range     OPEN, 28 passed, rtl open              FAIL, 29 passed, rtl on its row
+hyannis_cup_1200                OPEN, 28 passed, rtl open              FAIL, 29 passed, rtl on its row
+cup_pair_1200                   OPEN, 27 passed, levels open           FAIL, 28 passed, levels
+==============================  =====================================  =====================================
+
+The record check is not applicable in a run that writes the record, so
+each ``--record`` run counts one check fewer. The ``--record`` runs left
+runs/signoff.csv unchanged, so every recorded figure repeated exactly, and
+each ``--release`` run's record check passed. The release bars turn every
+open item into a failure: the derivative and the grade fail on their
+'tool:' rows of the rtl check alone, and cup_pair_1200 fails on the levels
+check alone, because the grade's report that it reads says FAIL::
+
+    FAIL  rtl          5 of 6 items passed, 1201 s
+            fail registers: 20 of 9505 registers' next states differ from the RTL: u_lane0.chroma[10], ... [open: tool: ...]
+    SIGNOFF FAIL hyannis_cup_1200 (not signed off): 29 passed; failed: rtl; not applicable: lock, antenna, levels, faults
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail hyannis_cup: build/signoff/hyannis_cup_1200/report.json says FAIL
+    SIGNOFF FAIL cup_pair_1200 (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check has nothing to compare outside the project's workspace and
+is not applicable in the clone. The figures of the runs:
+
+=============================  ==========  ==========  =========  =========  ===========
+configuration                  setup, SS   hold, FF    power      drop, VDD  placed cells
+=============================  ==========  ==========  =========  =========  ===========
+hyannis_cup                    +37.3 ps    +9.0 ps     66.38 mW   1.75%      42,950
+hyannis_cup_eco_trial          +37.3 ps    +9.0 ps     66.38 mW   1.75%      42,950
+hyannis_cup_eco_video_range    +37.3 ps    +9.0 ps     66.38 mW   1.75%      42,950
+hyannis_cup_1200               +34.2 ps    +8.8 ps     69.70 mW   1.83%      42,427
+cup_pair                       +52.7 ps    +6.9 ps     134.23 mW  1.88%      2,061
+cup_pair_1200                  +35.5 ps    +5.3 ps     140.93 mW  1.99%      2,163
+=============================  ==========  ==========  =========  =========  ===========
+
+Each run took 18 to 31 minutes with two side by side, and no process of
+a run held more than 10.3 GB.
+
+Both 'tool:' rows were also run again alone (``--only rtl``) on the grade's
+and the derivative's layouts with the installed command, and both again
+left 80 registers of each side unpaired.
