@@ -71,7 +71,8 @@ VSS    4.16, 47.36, 90.56, 133.76, 176.96, 220.16    36.56, 79.76, 122.96
 With these points the static drop at the workload's power is 1.75% on VDD
 and 1.57% on VSS, against the specification's 3% per rail. In a hierarchy
 the drops of the levels add, so the chip's grid must leave the block that
-share of the supply. The power at the workload at TT is 66.38 mW, of which
+share of the supply (a bound: the flat analysis of the trial in section
+Drop across both levels gives less). The power at the workload at TT is 66.38 mW, of which
 39.84 mW are the SRAM macros. Every power figure that rests on the macros is
 an estimate: they have only a typical view, and the analysis adds 3.0 mW
 for each 256x256 and 0.6 mW for each 256x32.
@@ -202,6 +203,49 @@ What the trial showed:
   the copy's M9 pin shapes (the middle and the ends of each pin), not
   through the block's own grid, so the drop inside a copy is the block's
   own figure above.
+
+Drop across both levels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make pair-flat-ir`` analyses the trial's grid and both copies' grids and
+cells as one layout, fed only at the top's 48 bump points of each rail
+(integration/scripts/flat_power_grid.py writes the flat DEF, with each
+copy's cells and supply shapes moved to its place, and
+integration/scripts/flat_power_grid.tcl runs the static analysis). Every
+cell takes its power from the last sign-off runs of the trial and of the
+block, the SRAMs their estimates of 3.0 and 0.6 mW on top, so the layout
+carries the trial's 134.23 mW. M1 to M7 and the vias take the platform's
+RC settings at minimum width, and M8 and M9, which those leave out, the
+extraction rules' (0.338 and 0.356 ohm per square). ``make
+pair-flat-ir-block`` runs the same analysis on the block alone at its own
+18 bumps as a calibration.
+
+=====================================  ===============  ===============
+worst static drop                      VDD              VSS
+=====================================  ===============  ===============
+block alone, sign-off                  1.75%            1.57%
+block alone, own analysis              1.62%            1.46%
+block alone, M8 and M9 at 0.401        1.753%           1.574%
+trial, sign-off (one level)            1.88%            1.77%
+trial flat, both levels                1.465%           1.440%
+trial flat, M8 and M9 at 0.401         1.579%           1.549%
+=====================================  ===============  ===============
+
+With M8 and M9 at M7's 0.401 ohm per square, the own analysis of the block
+gives the sign-off figures to within 0.01 mV, so the two analyses differ
+only in those two layers. From the bumps down to a cell inside a copy, the
+drop is at most 1.58% on either rail, worst at bank 0's narrow SRAM of the
+north copy, and the top's own cells see at most 1.13% in the margins.
+Both levels together therefore drop less than either one-level analysis
+gives, because in the flat layout each copy's current spreads through its
+own grid to every bump above it rather than entering at the nodes of its
+pin shapes. The statement above that the levels' drops add is a bound,
+not the chip's figure. The flat run takes about 17 minutes at four
+threads and 8 GB; it stops with a FAIL line on a missing input, a power
+entry that matches no instance, an instance without power, a power total
+off the sign-off's, a bump off its strap or a rail without a result (seen
+on an instance power file cut short: ``FAIL ... line 296395 is not an
+instance power``).
 
 No acceptance beyond the trial is claimed: the views have not been read by
 the chip's own flow.

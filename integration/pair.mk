@@ -139,6 +139,51 @@ pair-flat-selftest: $(PAIR_FLOW)/13_final.v $(PAIR_FLOW)/13_final_SS.spef integr
 	done
 	@echo "pair-flat-selftest: the flat run failed on a copy without parasitics"
 
+# Static drop of the trial flat, with the top's grid and cells and each copy's own grid and cells in one layout,
+# fed only at the top's bumps. The cells take the instance powers of the last sign-off runs, each copy the
+# block's, and the SRAMs the block's power.macro_mw on top of them as in its sign-off. The block-only run reads
+# the block's layout at its own bumps, to compare the method with the block's sign-off figures. Neither lists
+# the layouts as prerequisites, so that make never reaches for the stages that wrote them.
+.PHONY: pair-flat-ir pair-flat-ir-block
+
+PAIR_FLAT_IR_DIR := $(PAIR_BUILD)/flat_ir
+PAIR_FLAT_IR_DEF := $(PAIR_FLAT_IR_DIR)/$(PAIR)_flat.def
+PAIR_COPIES := u_stripe0 u_stripe1
+PAIR_BLOCK_DESIGN := hyannis_cup
+PAIR_BLOCK_DEF := build/hyannis_cup/flow/14_final.def
+PAIR_BLOCK_CONFIG := signoff/hyannis_cup.toml
+PAIR_TOP_SIGNOFF := build/signoff/$(PAIR)
+PAIR_BLOCK_SIGNOFF := build/signoff/hyannis_cup
+PAIR_TOP_POWER := $(PAIR_TOP_SIGNOFF)/power/instances.tsv
+PAIR_BLOCK_POWER := $(PAIR_BLOCK_SIGNOFF)/power/instances.tsv
+PAIR_FLAT_IR_SCRIPTS := integration/scripts/flat_power_grid.py integration/scripts/flat_power_grid.tcl
+
+# $(call flat_ir,RUN,DEF,CONFIG,REPORT,TOP_POWER,REGIONS)
+flat_ir = mkdir -p $(PAIR_FLAT_IR_DIR) && rm -f $(PAIR_FLAT_IR_DIR)/$(1).rpt $(PAIR_FLAT_IR_DIR)/$(1).log && \
+    python3 integration/scripts/flat_power_grid.py inputs $(3) $(PAIR_BLOCK_CONFIG) $(4) $(PAIR_FLAT_IR_DIR)/$(1)_inputs.tcl && \
+    { FLAT_IR_RUN=$(1) FLAT_IR_DEF=$(2) FLAT_IR_INPUTS=$(PAIR_FLAT_IR_DIR)/$(1)_inputs.tcl FLAT_IR_TOP_POWER=$(5) \
+    FLAT_IR_BLOCK_POWER=$(PAIR_BLOCK_POWER) FLAT_IR_BLOCK_DESIGN=$(PAIR_BLOCK_DESIGN) FLAT_IR_OUT=$(PAIR_FLAT_IR_DIR) \
+    openroad -no_init -no_splash -threads $(PAIR_THREADS) -exit integration/scripts/flat_power_grid.tcl \
+    > $(PAIR_FLAT_IR_DIR)/$(1).log 2>&1 || { grep -E '^(FAIL|FLAT IR|Error|\[ERROR)' $(PAIR_FLAT_IR_DIR)/$(1).log; false; }; } && \
+    for rail in VDD VSS; do for region in worst $(6); do \
+        grep -qE "^$$rail $$region [0-9.]+ mV [0-9.]+ % at \(" $(PAIR_FLAT_IR_DIR)/$(1).rpt \
+        || { echo "$(1): no $$rail drop for $$region in $(PAIR_FLAT_IR_DIR)/$(1).rpt"; exit 1; }; \
+    done; done && \
+    cat $(PAIR_FLAT_IR_DIR)/$(1).rpt
+
+# $(call inputs_present,FILES)
+inputs_present = for file in $(1); do test -s $$file || { echo "$@: $$file is missing"; exit 1; }; done
+
+pair-flat-ir: $(PAIR_FLAT_IR_SCRIPTS)
+	@$(call inputs_present,$(PAIR_FINAL_DEF) $(PAIR_BLOCK_DEF) $(PAIR_TOP_POWER) $(PAIR_BLOCK_POWER) $(PAIR_TOP_SIGNOFF)/report.json)
+	mkdir -p $(PAIR_FLAT_IR_DIR)
+	python3 integration/scripts/flat_power_grid.py def $(PAIR_FINAL_DEF) $(PAIR_BLOCK_DEF) $(PAIR_FLAT_IR_DEF)
+	$(call flat_ir,flat,$(PAIR_FLAT_IR_DEF),$(PAIR_CONFIG),$(PAIR_TOP_SIGNOFF)/report.json,$(PAIR_TOP_POWER),$(PAIR_COPIES) top)
+
+pair-flat-ir-block: $(PAIR_FLAT_IR_SCRIPTS)
+	@$(call inputs_present,$(PAIR_BLOCK_DEF) $(PAIR_BLOCK_POWER) $(PAIR_BLOCK_SIGNOFF)/report.json)
+	$(call flat_ir,block,$(PAIR_BLOCK_DEF),$(PAIR_BLOCK_CONFIG),$(PAIR_BLOCK_SIGNOFF)/report.json,,block)
+
 # The trial of the 1.2 GHz speed grade, cup_pair_1200: the same rules on the grade's committed views and layout,
 # with the top's clock at 833 ps, in a folder of its own. Its sign-off reads the grade's block run, so that run
 # comes first (make signoff).
