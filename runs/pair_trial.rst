@@ -294,9 +294,11 @@ picture of where the copies' current enters. Flat timing passed with
 Not checked here
 ----------------
 
-No analysis covers both levels at once: the drop inside a copy is its own
-run's, and the trial's analysis joins each copy only at its pin shapes'
-nodes (above). The flat timing rests on the flow's extraction of each
+The sign-off's drop analysis of the trial joins each copy only at its pin
+shapes' nodes (above), and the drop inside a copy is its own run's. Since
+release 1.4 the project's own flat analysis covers both levels at once
+(doc/integration.rst, section Drop across both levels), with at most 1.58%
+from the bumps to a cell inside a copy; it is no sign-off check. The flat timing rests on the flow's extraction of each
 level, not on sign-off's. The grid stage's own checks (straps on the copies'
 pins, nothing over the copies but M9 straps on pins) have not been seen
 failing on a bad input. Only the default draw of the kit's deck (209 of the
