@@ -385,6 +385,15 @@ cup_pair_1200                  +35.5 ps    +5.3 ps     140.93 mW  1.99%      2,1
 Each run took 18 to 31 minutes with two side by side, and no process of
 a run held more than 10.3 GB.
 
+The kit's DRC deck ran on two more draws of 80 windows of the grade's
+layout (``--only drc --seed 2`` and ``--seed 3``, runs grade_drc_seed2 and
+grade_drc_seed3), with no marker outside the stock rules (1,322 s and
+1,331 s at 3 cores each)::
+
+    PASS  drc          3 of 3 items passed, 1322 s
+            note: the deck ran on 80 of the die's 400 windows; --seed draws others
+            note: 33185 markers lie in 14 rules that stock blocks break too, and are not judged
+
 Both 'tool:' rows were also run again alone (``--only rtl``) on the grade's
 and the derivative's layouts with the installed command, and both again
 left 80 registers of each side unpaired.
