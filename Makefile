@@ -500,3 +500,4 @@ unit:
 	build/unit/sram/Vcup_sram_tb
 include integration/pair.mk
 include eco/eco.mk
+include full_width/full_width.mk
