@@ -1,6 +1,6 @@
 # The 1.2 GHz speed grade of release 1.4: release 1.2's RTL laid out again with clk at 833 ps in func, in release
 # 1.2's die, core, macro places, pins and M8/M9 grid. The specification's limits are the block's, unchanged.
-include = ["signoff/hyannis_cup.limits.toml", "signoff/hyannis_cup.common.toml"]
+include = ["signoff/hyannis_cup.limits.toml", "signoff/hyannis_cup.common.toml", "signoff/hyannis_cup.bumps.toml"]
 design = "build/hyannis_cup_1200/design.json"
 
 # The functional constraints are the block's with the core clock's period set to 833 ps before they are read.

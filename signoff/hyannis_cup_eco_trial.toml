@@ -1,4 +1,4 @@
-include = ["signoff/hyannis_cup.limits.toml", "signoff/hyannis_cup.common.toml"]
+include = ["signoff/hyannis_cup.limits.toml", "signoff/hyannis_cup.common.toml", "signoff/hyannis_cup.bumps.toml"]
 design = "design.json"
 
 # The ECO stage proves the patched layout before it routes it, with layout = "patched".

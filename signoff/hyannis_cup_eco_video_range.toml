@@ -1,4 +1,4 @@
-include = ["signoff/hyannis_cup.limits.toml", "signoff/hyannis_cup.common.toml"]
+include = ["signoff/hyannis_cup.limits.toml", "signoff/hyannis_cup.common.toml", "signoff/hyannis_cup.bumps.toml"]
 design = "build/hyannis_cup/eco/video_range/design.json"
 
 # Each configuration states its own modes, since included files add up and none can override another.
