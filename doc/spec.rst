@@ -856,6 +856,99 @@ grade's starting utilization on its own netlist must stay within 54% plus
 or minus 1 point, which leaves about 2.4% of cell area for a synthesis
 timed at 833 ps, so the repair prefers Vt swaps to upsizing.
 
+Full-width derivative
+---------------------
+
+Release 1.5 is the full-width derivative ``hyannis_cup_fw``. It carries lines
+of up to 8,192 luma columns, overlap included, so one copy of the block takes
+a whole 8K picture at 60 Hz (8,192 by 4,320 at 60 Hz is 2.12 Gpixel/s against
+the block's 2.25 Gpixel/s). Its function is that of release 1.3, whose
+``video_range`` clip (release 1.3's specification, section Narrow range) is
+part of the derivative's RTL rather than a metal fix. The top has the base's
+ports, pin for pin in name and width, and ``clk`` stays at 888 ps with two
+pixels a cycle. Only the sizes below change. The units behind the line
+buffer are the base's at full size.
+
+Frame geometry
+~~~~~~~~~~~~~~
+
+W is a multiple of 4 from 8 to 8,192. ``width_words`` (W / 4 - 1) is 11 bits
+wide, a value of 0 is taken as 1 (W = 8), and its power-on default is 2047
+(W = 8,192). A line holds up to 4,096 beats, so the beat index of the input
+unit and the beat tag that travels with each beat are 12 bits. H and
+``height_pairs`` are as in the base.
+
+The line-length status follows frame rules 3 and 4 at the new limit. A beat
+with ``vin_eol`` at b < W / 2 - 1 sets ``short_line``, and a beat at
+b = W / 2 - 1 without ``vin_eol`` sets ``long_line``. At the default width a
+line of exactly 4,096 beats sets neither bit, a ``vin_eol`` on any earlier
+beat sets ``short_line``, and a line that runs on past beat 4,095 sets
+``long_line``.
+
+Line buffer
+~~~~~~~~~~~
+
+The line buffer holds 2,048 words of 288 bits (280 used) in eight banks.
+Bank i is one ``fakeram7_256x256`` and one ``fakeram7_256x32``, so the block
+has sixteen macros, each behind the base's wrapper. The word address k is
+the luma column divided by 4 and is 11 bits wide. The bank is ``k[10:8]``
+and the macro address ``k[7:0]``.
+
+==============  =================  =================
+item            base               derivative
+==============  =================  =================
+words           1,024              2,048
+banks           4                  8
+macros          8                  16
+word address    ``k[9:0]``         ``k[10:0]``
+bank            ``k[9:8]``         ``k[10:8]``
+==============  =================  =================
+
+The word layout, the schedule and the read capture are the base's. In every
+``advance`` cycle exactly one bank is accessed: the bank of word k + 1 (or
+word 0 at the last word of the line) is read at beat 2k, and the bank of
+word k is written at beat 2k + 1. Read during write holds for every macro in
+both orders as in the base. A read in the cycle after a write to the same
+address returns the new word, and a write in the cycle after a read of the
+same address leaves the read data at the old word. The macro instances keep
+the paths ``u_linebuf.u_bank[i].u_wide.u_ram`` and
+``u_linebuf.u_bank[i].u_narrow.u_ram`` for i from 0 to 7.
+
+Configuration chain
+~~~~~~~~~~~~~~~~~~~
+
+The chain is 175 bits, with the status in bits 3 to 0 and the configuration
+in bits 174 to 4. ``ring_in`` enters at bit 174, a full configuration takes
+175 shifts with bit 0 sent first, and the holding register and the core's
+register hold bits 174 to 4. The new top bit of ``width_words`` is bit 14,
+next to its other bits, so every field above it lies one bit higher than in
+release 1.3 and ``video_range`` takes bit 174.
+
+=========  ==================  ====  =======  ===========================================
+bits       field               bits  default  meaning
+=========  ==================  ====  =======  ===========================================
+3:0        status              4     0        read only: ``short_line`` (0), ``long_line``
+                                              (1), ``early_sof`` (2), ``missing_sof`` (3)
+14:4       ``width_words``     11    2047     W = 4 (value + 1), 0 taken as 1
+26:15      ``height_pairs``    12    2159     H = 2 (value + 1), below 3 taken as 3
+28:27      ``mode``            2     0        0 blend, 1 isotropic only, 2 steered only,
+                                              3 blend without detail
+49:29      ``coh_threshold``   3x7   16, 32,  T_0 in 35:29, T_1 in 42:36, T_2 in 49:43
+                                     48
+77:50      ``blend_weight``    4x7   0, 24,   level q in bits 50 + 7q upward
+                                     44, 64
+109:78     ``coring``          4x8   8, 6,    level q in bits 78 + 8q upward
+                                     4, 2
+141:110    ``gain_cb``         4x8   0        level q in bits 110 + 8q upward
+173:142    ``gain_cr``         4x8   0        level q in bits 142 + 8q upward
+174        ``video_range``     1     0        1 clips the output Cb and Cr to 64 to 960
+=========  ==================  ====  =======  ===========================================
+
+The fields mean what they mean in the base and in release 1.3, and the
+default frame is 8,192 by 4,320. A host written for release 1.3 cannot be
+used unchanged, because the chain is one bit longer and every field above
+``width_words`` has moved.
+
 RTL freeze
 ----------
 
