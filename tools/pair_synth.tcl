@@ -3,13 +3,23 @@ set rtl_files [lrange $argv 4 end]
 file mkdir $out_dir
 set started [clock seconds]
 
+# block and copies, those of cup_pair unless the environment names others
+set block_master hyannis_cup
+set block_copies 2
+if {[info exists ::env(PAIR_BLOCK_MASTER)] && $::env(PAIR_BLOCK_MASTER) ne ""} {
+    set block_master $::env(PAIR_BLOCK_MASTER)
+}
+if {[info exists ::env(PAIR_BLOCK_COPIES)] && $::env(PAIR_BLOCK_COPIES) ne ""} {
+    set block_copies $::env(PAIR_BLOCK_COPIES)
+}
+
 set_thread_count 4
 
 # slow corner libraries
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
-# cells first for the units, then the block's timing view, which stands for every hyannis_cup instance
+# cells first for the units, then the block's timing view, which stands for every copy
 foreach family {INVBUF SIMPLE AO OA SEQ} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${family}_LVT_SS_nldm_*.lib*]
 }
@@ -63,7 +73,7 @@ foreach cell [get_cells *] {
     set cell_area [get_property $cell area]
     incr total
     set area [expr {$area + $cell_area}]
-    if {$master eq "hyannis_cup"} {
+    if {$master eq $block_master} {
         incr blocks
         set block_area [expr {$block_area + $cell_area}]
     } elseif {[string match {DFF*} $master]} {
@@ -80,6 +90,6 @@ puts $report [format "%-16s %10.1f" cell_area_um2 [expr {$area - $block_area}]]
 puts $report [format "%-16s %10d" runtime_s [expr {[clock seconds] - $started}]]
 close $report
 
-if {$blocks != 2} {
-    error "synthesis: the netlist holds $blocks hyannis_cup instances, not two"
+if {$blocks != $block_copies} {
+    error "synthesis: the netlist holds $blocks $block_master instances, not $block_copies"
 }
