@@ -46,6 +46,7 @@ synth: $(SYNTH_NETLIST)
 
 # layout stages, each a script of flow/ that opens the last stage's database in FLOW_RESULTS
 export FLOW_RESULTS := $(BUILD)/flow
+export FLOW_TOP := $(TOP)
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_THREADS := $(PNR_THREADS)

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_kit
 read_verilog $::env(FLOW_NETLIST)
-link_design hyannis_cup
+link_design $::env(FLOW_TOP)
 
 set db [ord::get_db]
 set block [ord::get_db_block]

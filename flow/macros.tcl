@@ -15,11 +15,24 @@ proc find_macros {master_name} {
     lsort -dictionary $found
 }
 
-# Bank order follows the instance names, which carry the bank index.
+# Bank order follows the instance names, which carry the bank index. A design with more banks than one row
+# holds gives its rows in macro_rows, each with the edge that it stands on.
+if {![info exists macro_rows]} {
+    set macro_rows [list [concat north $macro_row_order]]
+    set macro_row_span core
+}
+set bank_count 0
+foreach row $macro_rows {
+    foreach slot [lrange $row 1 end] {
+        if {[lindex $slot 0] eq "wide"} {
+            incr bank_count
+        }
+    }
+}
 set wide [find_macros $wide_master]
 set narrow [find_macros $narrow_master]
-if {[llength $wide] != 4 || [llength $narrow] != 4} {
-    error "macros: found [llength $wide] $wide_master and [llength $narrow] $narrow_master, expected four of each"
+if {[llength $wide] != $bank_count || [llength $narrow] != $bank_count} {
+    error "macros: found [llength $wide] $wide_master and [llength $narrow] $narrow_master, expected $bank_count of each"
 }
 
 set wide_lef [$db findMaster $wide_master]
@@ -47,38 +60,57 @@ proc facing_pins {master} {
 set flop_master [$db findMaster [dict get $scan_flop_map DFFHQNx1_ASAP7_75t_L]]
 set flop_area [expr {double([$flop_master getWidth]) * [$flop_master getHeight] / $dbu / $dbu}]
 set slot_pins [dict create wide [facing_pins $wide_lef] stack [expr {2 * [facing_pins $narrow_lef]}] channel 0]
-set channel_widths {}
-for {set slot 0} {$slot < [llength $macro_row_order]} {incr slot} {
-    if {[lindex $macro_row_order $slot 0] ne "channel"} {
-        continue
+proc row_channels {order} {
+    set widths {}
+    for {set slot 0} {$slot < [llength $order]} {incr slot} {
+        if {[lindex $order $slot 0] ne "channel"} {
+            continue
+        }
+        set pins [expr {[dict get $::slot_pins [lindex $order $slot-1 0]] + [dict get $::slot_pins [lindex $order $slot+1 0]]}]
+        set width [expr {$pins * $::flop_area * $::channel_logic_factor / ($::wide_height * $::channel_density) + 2 * $::macro_halo}]
+        set width [expr {max($width, $::channel_min_width)}]
+        lappend widths [expr {ceil($width / $::site_width) * $::site_width}]
     }
-    set pins [expr {[dict get $slot_pins [lindex $macro_row_order $slot-1 0]] + [dict get $slot_pins [lindex $macro_row_order $slot+1 0]]}]
-    set width [expr {$pins * $flop_area * $channel_logic_factor / ($wide_height * $channel_density) + 2 * $macro_halo}]
-    set width [expr {max($width, $channel_min_width)}]
-    lappend channel_widths [expr {ceil($width / $site_width) * $site_width}]
+    return $widths
 }
 
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
-set macro_width [expr {4 * $wide_width + 2 * $narrow_width}]
-set needed [tcl::mathop::+ {*}$channel_widths]
-set spare [expr {$core_right - $core_left - $macro_width - $needed}]
-if {$spare < 0} {
-    error "macros: the row needs [format %.2f [expr {$macro_width + $needed}]] um and the core is [format %.2f [expr {$core_right - $core_left}]] um wide"
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+
+# A row that spans the core from edge to edge gives the spare width to its channels in proportion to their
+# need. A row that stands at the east edge takes channel_scale times the need, and leaves the west to the logic.
+set row_channel_widths {}
+foreach row $macro_rows {
+    set order [lrange $row 1 end]
+    set channel_widths [row_channels $order]
+    set wides [llength [lsearch -all -index 0 $order wide]]
+    set stacks [llength [lsearch -all -index 0 $order stack]]
+    set macro_width [expr {$wides * $wide_width + $stacks * $narrow_width}]
+    set needed [tcl::mathop::+ {*}$channel_widths]
+    if {$macro_row_span eq "core"} {
+        set spare [expr {$core_right - $core_left - $macro_width - $needed}]
+        if {$spare < 0} {
+            error "macros: the row needs [format %.2f [expr {$macro_width + $needed}]] um and the core is [format %.2f [expr {$core_right - $core_left}]] um wide"
+        }
+        set widened {}
+        foreach width [lrange $channel_widths 0 end-1] {
+            lappend widened [expr {floor($width * (1 + $spare / $needed) / $site_width) * $site_width}]
+        }
+        lappend widened [expr {$core_right - $core_left - $macro_width - [tcl::mathop::+ {*}$widened]}]
+        set row_left $core_left
+    } else {
+        set widened [lmap width $channel_widths {expr {ceil($width * $channel_scale / $site_width) * $site_width}}]
+        set row_left [expr {$core_right - $macro_width - [tcl::mathop::+ {*}$widened]}]
+        set row_left [expr {$core_left + floor(($row_left - $core_left) / $site_width) * $site_width}]
+    }
+    puts [format "macros: %s row, channels needed %s um, given %s um" [lindex $row 0] $channel_widths [lmap width $widened {format %.3f $width}]]
+    lappend row_channel_widths [list $row_left $widened]
 }
 
-# The row spans the core from edge to edge, and the spare width goes to the channels in proportion to their need.
-set widened {}
-foreach width [lrange $channel_widths 0 end-1] {
-    lappend widened [expr {floor($width * (1 + $spare / $needed) / $site_width) * $site_width}]
-}
-lappend widened [expr {$core_right - $core_left - $macro_width - [tcl::mathop::+ {*}$widened]}]
-puts [format "macros: channels needed %s um, given %s um" $channel_widths [lmap width $widened {format %.3f $width}]]
-set channel_widths $widened
-
-# one row flush with the north edge
+# place and halo of one macro
 proc place_one {name x y orient} {
     set inst [[ord::get_db_block] findInst $name]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -117,25 +149,43 @@ if {$fixed_def ne ""} {
     return
 }
 
-set x $core_left
-set wide_y [expr {$core_top - $wide_height}]
-set channel 0
-foreach slot $macro_row_order {
-    lassign $slot kind banks orient
-    switch $kind {
-        wide {
-            place_one [lindex $wide $banks] $x $wide_y $orient
-            set x [expr {$x + $wide_width}]
-        }
-        stack {
-            place_one [lindex $narrow [lindex $banks 0]] $x [expr {$core_top - $narrow_height}] $orient
-            place_one [lindex $narrow [lindex $banks 1]] $x [expr {$wide_y - $stack_gap}] $orient
-            set x [expr {$x + $narrow_width}]
-        }
-        channel {
-            set width [lindex $channel_widths $channel]
-            set x [expr {$x + $width}]
-            incr channel
+# Each row stands flush with its edge, the first macro of a stack at the edge and the second beyond the wide
+# macros' far edge by stack_gap. The macros' pins lie on the M4 track grid when an upright macro's origin is on
+# a multiple of 0.048 um, and a macro mirrored about the x axis is set 0.024 um off that grid to keep them there.
+proc track_offset {orient} {
+    expr {$orient in {MX R180} ? -0.024 : 0.0}
+}
+
+foreach row $macro_rows row_place $row_channel_widths {
+    set edge [lindex $row 0]
+    lassign $row_place x channel_widths
+    set channel 0
+    foreach slot [lrange $row 1 end] {
+        lassign $slot kind banks orient
+        set offset [track_offset $orient]
+        switch $kind {
+            wide {
+                set y [expr {$edge eq "north" ? $core_top - $wide_height + $offset : $core_bottom - $offset}]
+                place_one [lindex $wide $banks] $x $y $orient
+                set x [expr {$x + $wide_width}]
+            }
+            stack {
+                if {$edge eq "north"} {
+                    set wide_y [expr {$core_top - $wide_height + $offset}]
+                    set first_y [expr {$core_top - $narrow_height + $offset}]
+                    set second_y [expr {$wide_y - $stack_gap}]
+                } else {
+                    set first_y [expr {$core_bottom - $offset}]
+                    set second_y [expr {$core_bottom + $wide_height + $stack_gap - $narrow_height - $offset}]
+                }
+                place_one [lindex $narrow [lindex $banks 0]] $x $first_y $orient
+                place_one [lindex $narrow [lindex $banks 1]] $x $second_y $orient
+                set x [expr {$x + $narrow_width}]
+            }
+            channel {
+                set x [expr {$x + [lindex $channel_widths $channel]}]
+                incr channel
+            }
         }
     }
 }

@@ -60,16 +60,52 @@ foreach name $south {
     set x [expr {$x + $pin_pitch}]
 }
 
-# The video pins stay below the macro row, where the input and output logic is placed.
+# The video pins stay clear of the macro rows, below a row on the north edge and above one on the south edge,
+# where the input and output logic is placed.
 set band_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+set band_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set core_middle [expr {($band_top + $band_bottom) / 2}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set band_top [expr {min($band_top, double([[$inst getBBox] yMin]) / $dbu - $macro_halo)}]
+        set box [$inst getBBox]
+        if {[$box yMin] + [$box yMax] > 2 * $core_middle * $dbu} {
+            set band_top [expr {min($band_top, double([$box yMin]) / $dbu - $macro_halo)}]
+        } else {
+            set band_bottom [expr {max($band_bottom, double([$box yMax]) / $dbu + $macro_halo)}]
+        }
     }
 }
-set band_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
 set_io_pin_constraint -pin_names [port_names $west_pin_pattern] -region left:$band_bottom-$band_top -group -order
 set_io_pin_constraint -pin_names [port_names $east_pin_pattern] -region right:$band_bottom-$band_top -group -order
 place_pins -hor_layers M4 -ver_layers M5
+
+# Rows end at clock_reach from the clock pin by Manhattan distance, each at the distance of its top edge, so that
+# every clock sink lies within it. A placement blockage would leave the rows' end and tap cells under it.
+if {[info exists clock_reach]} {
+    set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+    set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+    set reach [expr {round($clock_reach * $dbu)}]
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set limit [expr {$clock_x + $reach - ([$box yMax] - $clock_y)}]
+        if {$limit >= [$box xMax]} {
+            continue
+        }
+        set name [$row getName]
+        set site [$row getSite]
+        lassign [$row getOrigin] x y
+        set orient [$row getOrient]
+        set step [$row getSpacing]
+        set sites [expr {($limit - $x) / $step}]
+        odb::dbRow_destroy $row
+        if {$sites > 0} {
+            odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $step
+        }
+        incr cut
+    }
+    puts [format "pins: %d rows end within %.1f um of the clock pin" $cut $clock_reach]
+}
 
 save_stage 4_pins

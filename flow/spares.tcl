@@ -46,6 +46,17 @@ foreach inst [$block getInsts] {
             [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
     }
 }
+# A cluster needs a row under its east end, which a design whose rows end short of the core's edge lacks in
+# places.
+proc row_covers {x y} {
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x <= [$box xMax]} {
+            return 1
+        }
+    }
+    return 0
+}
 proc free_point {x y} {
     set reach [um $::spare_cluster_reach]
     if {$x - $reach < [$::core xMin] || $x + $reach > [$::core xMax] ||
@@ -57,7 +68,7 @@ proc free_point {x y} {
             return 0
         }
     }
-    return 1
+    expr {[row_covers [expr {$x + $reach}] $y] && [row_covers [expr {$x + $reach}] [expr {$y + [um $::row_height]}]]}
 }
 
 # cluster points
@@ -99,10 +110,26 @@ foreach inst [$block getInsts] {
         lappend interface_registers {*}[driving_registers $inst]
     }
 }
-# Points above the lowest macro edge lie in the pin channels between the macros.
-set macro_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMin] : [continue]}
-}]]
+# A point with macros west and east of it at its own height lies in a pin channel between them.
+proc in_channel {x y} {
+    set west 0
+    set east 0
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$y < [$box yMin] || $y > [$box yMax]} {
+            continue
+        }
+        if {[$box xMax] <= $x} {
+            set west 1
+        } elseif {[$box xMin] >= $x} {
+            set east 1
+        }
+    }
+    expr {$west && $east}
+}
 proc nearest_interface_clock {x y} {
     set best {}
     foreach register $::interface_registers {
@@ -139,7 +166,7 @@ set channel_flops 0
 foreach point [lsort -integer -index 1 [lsort -integer -index 0 $points]] {
     lassign $point x y
     set cluster [format "x%03dy%03d" [expr {round($x / $dbu)}] [expr {round($y / $dbu)}]]
-    set channel [expr {$y > $macro_bottom}]
+    set channel [in_channel $x $y]
     set gates $spare_gates
     if {$channel} {
         lappend gates {*}$spare_channel_gates

@@ -33,3 +33,47 @@ fw_make = $(MAKE) --no-print-directory BUILD=$(FW_BUILD) TOP=$(FW) RTL_FILES="$(
 
 fw-synth: $(FW_DESIGN)
 	$(fw_make) synth
+
+# layout, with the derivative's settings after the block's
+FW_SETTINGS := flow/full_width.tcl
+fw_flow_make = $(fw_make) FLOW_EXTRA_SETTINGS=$(FW_SETTINGS)
+
+.PHONY: fw-floorplan fw-place fw-cts fw-route fw fw-views fw-floorplan-check
+
+fw-floorplan: $(FW_DESIGN)
+	$(fw_flow_make) floorplan
+
+fw-place: $(FW_DESIGN)
+	$(fw_flow_make) place
+
+fw-cts: $(FW_DESIGN)
+	$(fw_flow_make) cts
+
+fw-route: $(FW_DESIGN)
+	$(fw_flow_make) route
+
+fw: $(FW_DESIGN)
+	$(fw_flow_make) final
+
+fw-views: $(FW_DESIGN)
+	$(fw_flow_make) views
+
+fw-floorplan-check: $(FW_DESIGN)
+	$(fw_flow_make) floorplan-check
+
+.PHONY: fw-path-classes fw-clock-report fw-sram-hold fw-own-checks fw-early
+
+fw-path-classes: $(FW_DESIGN)
+	$(fw_flow_make) path-classes PATH_CLASS_STAGE=$(PATH_CLASS_STAGE)
+
+fw-clock-report: $(FW_DESIGN)
+	$(fw_flow_make) clock-report $(if $(FW_CHECK_STAGE),CHECK_DEF=$(FW_BUILD)/flow/$(FW_CHECK_STAGE).def CHECK_SPEF=)
+
+fw-sram-hold: $(FW_DESIGN)
+	$(fw_flow_make) sram-hold SRAM_HOLD_STAGE=$(SRAM_HOLD_STAGE)
+
+fw-own-checks: $(FW_DESIGN)
+	$(fw_flow_make) own-checks
+
+fw-early: $(FW_DESIGN)
+	$(fw_flow_make) early CONFIG=signoff/$(FW).toml

@@ -11,8 +11,9 @@ CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_floorpla
 
 def flip_first_macro(text):
     line = re.search(r"^ *- \S+ fakeram7_256x256 .*$", text, re.M).group(0)
-    flipped = re.sub(r"\) (FN|N) ", lambda m: ") " + ("N" if m.group(1) == "FN" else "FN") + " ", line)
-    return text.replace(line, flipped), "macro row"
+    mirrored = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}
+    flipped = re.sub(r"\) (FN|N|FS|S) ", lambda m: ") " + mirrored[m.group(1)] + " ", line)
+    return text.replace(line, flipped), "macro rows"
 
 
 def drop_halos(text):

@@ -51,7 +51,7 @@ foreach name [dict keys $srams] {
         lappend unclocked $name/clk
     }
 }
-result [expr {![llength $unclocked] && [dict size $srams] == 8}] \
+result [expr {![llength $unclocked] && [dict size $srams] == $sram_count}] \
     "[dict size $arrival] sinks on clk with [dict size $srams] SRAMs, $ring_sinks on ring_clk, [llength $unclocked] without a clock arrival[expr {[llength $unclocked] ? ": [join [lrange $unclocked 0 4] {, }]" : ""}]"
 
 # insertion delay and skew over every sink

@@ -1,5 +1,8 @@
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 source $project_dir/flow/settings.tcl
+if {[info exists ::env(FLOW_EXTRA_SETTINGS)] && $::env(FLOW_EXTRA_SETTINGS) ne ""} {
+    source $::env(FLOW_EXTRA_SETTINGS)
+}
 
 set corner_limit 5.0
 set utilization_tolerance 1.0
@@ -43,7 +46,7 @@ set aspect [expr {double([$core dx]) / [$core dy]}]
 result [expr {abs($aspect - $aspect_ratio) <= $aspect_tolerance}] aspect \
     [format "%.3f x %.3f um, %.3f against %.2f +/- %.2f" [um [$core dx]] [um [$core dy]] $aspect $aspect_ratio $aspect_tolerance]
 
-# macro row: order, orientation and flush with the north edge
+# macro rows: order, orientation and flush with their edge
 proc bank_names {master_name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -53,59 +56,94 @@ proc bank_names {master_name} {
     }
     lsort -dictionary $found
 }
+if {![info exists macro_rows]} {
+    set macro_rows [list [concat north $macro_row_order]]
+}
 set wide [bank_names $wide_master]
 set narrow [bank_names $narrow_master]
-set expected {}
-foreach slot $macro_row_order {
-    lassign $slot kind banks orient
-    switch $kind {
-        wide { lappend expected [list [lindex $wide $banks] $orient] }
-        stack {
-            lappend expected [list [lindex $narrow [lindex $banks 0]] $orient]
-            lappend expected [list [lindex $narrow [lindex $banks 1]] $orient]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set gap [expr {round($stack_gap * $dbu)}]
+# A macro mirrored about the x axis stands 0.024 um inside its edge, which keeps its pins on the M4 tracks.
+set track_tolerance [expr {round(0.024 * $dbu)}]
+set row_ok 1
+set problems {}
+set planned 0
+set placed_count 0
+foreach row $macro_rows {
+    set edge [lindex $row 0]
+    set expected {}
+    foreach slot [lrange $row 1 end] {
+        lassign $slot kind banks orient
+        switch $kind {
+            wide { lappend expected [list [lindex $wide $banks] $orient] }
+            stack {
+                lappend expected [list [lindex $narrow [lindex $banks 0]] $orient]
+                lappend expected [list [lindex $narrow [lindex $banks 1]] $orient]
+            }
         }
     }
+    incr planned [llength $expected]
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            if {([$box yMin] + [$box yMax] > 2 * $core_middle) == ($edge eq "north")} {
+                set outer [expr {$edge eq "north" ? -[$box yMax] : [$box yMin]}]
+                lappend placed [list [$box xMin] $outer $inst]
+            }
+        }
+    }
+    set placed [lsort -integer -index 0 [lsort -integer -index 1 $placed]]
+    incr placed_count [llength $placed]
+    if {[llength $placed] != [llength $expected]} {
+        set row_ok 0
+        lappend problems "[llength $placed] macros placed on the $edge row, [llength $expected] planned"
+    }
+    foreach entry $placed want $expected {
+        set inst [lindex $entry 2]
+        lassign $want name orient
+        if {$inst eq "" || $name eq ""} {
+            continue
+        }
+        if {[$inst getName] ne $name || [$inst getOrient] ne $orient} {
+            set row_ok 0
+            lappend problems "[$inst getName] [$inst getOrient] where $name $orient is planned"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            set row_ok 0
+            lappend problems "[$inst getName] is not fixed"
+        }
+    }
+    foreach entry $placed {
+        set inst [lindex $entry 2]
+        set box [$inst getBBox]
+        set narrow_macro [string match *$narrow_master* [[$inst getMaster] getName]]
+        if {$edge eq "north"} {
+            set flush [expr {[$core yMax] - [$box yMax]}]
+            set stacked [expr {[$core yMax] - [$box getDY] - $gap - [$box yMax]}]
+        } else {
+            set flush [expr {[$box yMin] - [$core yMin]}]
+            set stacked [expr {[$box yMin] - [$core yMin] - [$box getDY] - $gap}]
+        }
+        set at_edge [expr {$flush >= 0 && $flush <= $track_tolerance}]
+        set stacked_beyond [expr {$narrow_macro && $stacked >= 0 && $stacked <= $track_tolerance}]
+        if {!$at_edge && !$stacked_beyond} {
+            set row_ok 0
+            lappend problems "[$inst getName] is not flush with the $edge edge"
+        }
+    }
+}
+if {$placed_count != 2 * [llength $wide] || $planned != $placed_count} {
+    set row_ok 0
+    lappend problems "$placed_count macros placed, $planned planned"
 }
 set placed {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend placed [list [$box xMin] [expr {-[$box yMax]}] $inst]
+        lappend placed [list 0 0 $inst]
     }
 }
-set placed [lsort -integer -index 0 [lsort -integer -index 1 $placed]]
-set row_ok [expr {[llength $placed] == [llength $expected] && [llength $placed] == 8}]
-set problems {}
-if {!$row_ok} {
-    lappend problems "[llength $placed] macros placed, [llength $expected] planned"
-}
-foreach entry $placed want $expected {
-    set inst [lindex $entry 2]
-    lassign $want name orient
-    if {$inst eq "" || $name eq ""} {
-        continue
-    }
-    if {[$inst getName] ne $name || [$inst getOrient] ne $orient} {
-        set row_ok 0
-        lappend problems "[$inst getName] [$inst getOrient] where $name $orient is planned"
-    }
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-        set row_ok 0
-        lappend problems "[$inst getName] is not fixed"
-    }
-}
-foreach entry $placed {
-    set inst [lindex $entry 2]
-    set box [$inst getBBox]
-    set top_flush [expr {[$box yMax] == [$core yMax]}]
-    set gap [expr {round($stack_gap * $dbu)}]
-    set stacked_under [expr {[string match *$narrow_master* [[$inst getMaster] getName]] && [$box yMax] == [$core yMax] - [$box getDY] - $gap}]
-    if {!$top_flush && !$stacked_under} {
-        set row_ok 0
-        lappend problems "[$inst getName] is not flush with the north edge"
-    }
-}
-result $row_ok "macro row" [expr {$row_ok ? "[llength $placed] macros west to east as planned" : [join $problems {; }]}]
+result $row_ok "macro rows" [expr {$row_ok ? "$placed_count macros in [llength $macro_rows] rows as planned" : [join $problems {; }]}]
 
 # keep-outs
 set missing {}
@@ -178,6 +216,34 @@ if {$clock_distance > $corner_limit} {
 }
 result [expr {![llength $wrong]}] "port edges" [expr {[llength $wrong] ? [join [lrange $wrong 0 9] {; }] :
     [format "every signal port on its edge, clk %.2f um from the corner" $clock_distance]}]
+
+# clock reach: the rows and the macros' clock pins within the reach of the clock pin
+if {[info exists clock_reach]} {
+    set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+    set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+    set farthest 0
+    set farthest_name ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set distance [expr {abs([$box xMax] - $clock_x) + abs([$box yMax] - $clock_y)}]
+        if {$distance > $farthest} {
+            set farthest $distance
+            set farthest_name "row [$row getName]"
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [[$inst findITerm clk] getBBox]
+            set distance [expr {abs([$box xMax] - $clock_x) + abs([$box yMax] - $clock_y)}]
+            if {$distance > $farthest} {
+                set farthest $distance
+                set farthest_name "[$inst getName]/clk"
+            }
+        }
+    }
+    result [expr {[um $farthest] <= $clock_reach}] "clock reach" \
+        [format "farthest row end or SRAM clock pin %.1f um from clk (%s), limit %.1f" [um $farthest] $farthest_name $clock_reach]
+}
 
 # scan chains
 proc clock_port {iterm} {

@@ -1,5 +1,12 @@
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 source $project_dir/flow/settings.tcl
+if {[info exists ::env(FLOW_EXTRA_SETTINGS)] && $::env(FLOW_EXTRA_SETTINGS) ne ""} {
+    source $::env(FLOW_EXTRA_SETTINGS)
+}
+# SRAM macros of the line buffer, unless the settings give another count
+if {![info exists sram_count]} {
+    set sram_count 8
+}
 
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)

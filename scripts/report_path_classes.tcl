@@ -35,8 +35,8 @@ proc registers_named {args} {
 }
 
 set srams [concat [get_cells -quiet -filter "ref_name == $wide_master" *] [get_cells -quiet -filter "ref_name == $narrow_master" *]]
-if {[llength $srams] != 8} {
-    fail "[llength $srams] of 8 SRAM macros found"
+if {[llength $srams] != $sram_count} {
+    fail "[llength $srams] of $sram_count SRAM macros found"
 }
 
 # worst setup path and failing endpoints by class

@@ -6,6 +6,9 @@
 # capture side. Run by make sram-hold in the router's session, as a flow stage is.
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
 source $flow_dir/corners.tcl
+if {![info exists sram_count]} {
+    set sram_count 8
+}
 
 set stage $::env(SRAM_HOLD_STAGE)
 set report_file $::env(SRAM_HOLD_REPORT)
@@ -50,8 +53,8 @@ if {$left} {
 estimate_parasitics -placement
 
 set srams [concat [get_cells -quiet -filter "ref_name == $wide_master" *] [get_cells -quiet -filter "ref_name == $narrow_master" *]]
-if {[llength $srams] != 8} {
-    fail "[llength $srams] of 8 SRAM macros found"
+if {[llength $srams] != $sram_count} {
+    fail "[llength $srams] of $sram_count SRAM macros found"
 }
 
 proc ps {value} {
