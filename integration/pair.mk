@@ -6,20 +6,28 @@ include $(TOOLS_DIR)/pair.mk
 PAIR := cup_pair
 PAIR_BUILD := build/pair
 PAIR_CONFIG := signoff/cup_pair.toml
-PAIR_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("integration/design.json"))["files"]))')
+PAIR_DESIGN := integration/design.json
+PAIR_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PAIR_DESIGN)"))["files"]))')
 PAIR_SDC_FILES := $(wildcard integration/constraints/*.sdc)
 PAIR_FUNC_SDC := integration/constraints/func.sdc
+PAIR_SHIFT_SDC := integration/constraints/shift.sdc
+
+# the block, its copies, and the slices in front of and behind each copy
+PAIR_BLOCK := hyannis_cup
+PAIR_COPIES := u_stripe0 u_stripe1
+PAIR_FLAT_COPIES := u_stripe0 u_input0 u_output0 u_stripe1 u_input1 u_output1
 
 # The block's views are read where they lie and never built from here. LEF and Liberty are the committed
 # ones once the repository holds them; the layout, netlist and parasitics are those of the block's build.
 PAIR_VIEWS ?= $(if $(wildcard views/hyannis_cup.lef),views,build/hyannis_cup/flow/views)
 PAIR_BLOCK_BUILD := build/hyannis_cup/flow/views
-PAIR_BLOCK_SLOW_LIB := $(PAIR_VIEWS)/hyannis_cup_slow.lib
-PAIR_BLOCK_LIBS := $(PAIR_BLOCK_SLOW_LIB) $(PAIR_VIEWS)/hyannis_cup_typical.lib $(PAIR_VIEWS)/hyannis_cup_fast.lib
-PAIR_BLOCK_GDS := $(PAIR_BLOCK_BUILD)/hyannis_cup.gds
-PAIR_BLOCK_NETLIST := $(PAIR_BLOCK_BUILD)/hyannis_cup.v
-PAIR_BLOCK_SPEF := $(PAIR_BLOCK_BUILD)/hyannis_cup.spef
-PAIR_BLOCK_SDC := $(PAIR_BLOCK_BUILD)/hyannis_cup.sdc
+PAIR_BLOCK_SLOW_LIB := $(PAIR_VIEWS)/$(PAIR_BLOCK)_slow.lib
+PAIR_BLOCK_FAST_LIB := $(PAIR_VIEWS)/$(PAIR_BLOCK)_fast.lib
+PAIR_BLOCK_LIBS := $(PAIR_BLOCK_SLOW_LIB) $(PAIR_VIEWS)/$(PAIR_BLOCK)_typical.lib $(PAIR_BLOCK_FAST_LIB)
+PAIR_BLOCK_GDS := $(PAIR_BLOCK_BUILD)/$(PAIR_BLOCK).gds
+PAIR_BLOCK_NETLIST := $(PAIR_BLOCK_BUILD)/$(PAIR_BLOCK).v
+PAIR_BLOCK_SPEF := $(PAIR_BLOCK_BUILD)/$(PAIR_BLOCK).spef
+PAIR_BLOCK_SDC := $(PAIR_BLOCK_BUILD)/$(PAIR_BLOCK).sdc
 
 # Like the block's stamp, with files of the block's build hashed as well. They are no prerequisites, so
 # that make never reaches for the block's own rules: a missing view stops the stamp instead.
@@ -34,24 +42,29 @@ endef
 PAIR_SYNTH_DIR := $(PAIR_BUILD)/synth
 PAIR_NETLIST := $(PAIR_SYNTH_DIR)/$(PAIR).v
 
-$(PAIR_SYNTH_DIR)/inputs.sha256: integration/design.json $(PAIR_RTL_FILES) $(PAIR_SDC_FILES) $(TOOLS_DIR)/pair_synth.tcl FORCE
+$(PAIR_SYNTH_DIR)/inputs.sha256: $(PAIR_DESIGN) $(PAIR_RTL_FILES) $(PAIR_SDC_FILES) $(TOOLS_DIR)/pair_synth.tcl FORCE
 	$(call pair_stamp,$(SYNTH_VERSION),$(PAIR_BLOCK_SLOW_LIB))
 
 $(PAIR_NETLIST): $(PAIR_SYNTH_DIR)/inputs.sha256
 	rm -rf $(PAIR_SYNTH_DIR)/stages
-	$(call pair_synthesize,$(PAIR),$(PAIR_FUNC_SDC),$(PAIR_SYNTH_DIR),$(PAIR_BLOCK_SLOW_LIB),$(PAIR_RTL_FILES))
+	PAIR_BLOCK_MASTER=$(PAIR_BLOCK) PAIR_BLOCK_COPIES=$(words $(PAIR_COPIES)) \
+	    $(call pair_synthesize,$(PAIR),$(PAIR_FUNC_SDC),$(PAIR_SYNTH_DIR),$(PAIR_BLOCK_SLOW_LIB),$(PAIR_RTL_FILES))
 	cat $(PAIR_SYNTH_DIR)/counts.rpt
 
 pair-synth: $(PAIR_NETLIST)
 
 # The block's abstract is read as committed. Its M9 supply pins run to the block's edges, where the top's
 # straps on the same pitch meet them.
-PAIR_BLOCK_LEF := $(PAIR_VIEWS)/hyannis_cup.lef
+PAIR_BLOCK_LEF := $(PAIR_VIEWS)/$(PAIR_BLOCK).lef
 
 # layout stages, each a script of integration/flow/ that opens the last stage's database
+# A trial of another block gives its settings in FLOW_TRIAL_SETTINGS, read after integration/flow/settings.tcl.
+FLOW_TRIAL_SETTINGS ?=
+export FLOW_TRIAL_SETTINGS
 PAIR_FLOW := $(PAIR_BUILD)/flow
 PAIR_FLOW_COMMON := integration/flow/common.tcl integration/flow/settings.tcl integration/flow/clock_report.tcl \
-    $(PAIR_SDC_FILES) $(PAIR_BLOCK_LEF) $(TOOLS_DIR)/pair_stage.tcl $(TOOLS_DIR)/pnr_hooks.tcl $(TOOLS_DIR)/pair_hooks.tcl
+    $(PAIR_SDC_FILES) $(PAIR_BLOCK_LEF) $(TOOLS_DIR)/pair_stage.tcl $(TOOLS_DIR)/pnr_hooks.tcl $(TOOLS_DIR)/pair_hooks.tcl \
+    $(FLOW_TRIAL_SETTINGS)
 
 # $(call pair_flow_stage,STAGE,INPUT,SCRIPT,MORE_OUTPUTS)
 define pair_flow_stage
@@ -92,9 +105,11 @@ $(PAIR_FINAL_GDS): $(PAIR_FLOW)/gds.sha256
 
 pair-final: $(PAIR_FINAL_DEF) $(PAIR_FINAL_GDS)
 
-# constraints and taps of the placed trial
+# constraints and taps of the placed trial; PAIR_SIGNOFF_VARS gives a trial's -D settings
+PAIR_SIGNOFF_VARS ?=
+
 pair-early: $(PAIR_PLACE_DEF) $(PAIR_BLOCK_LEF)
-	signoff run $(PAIR_CONFIG) -j $(PAIR_THREADS) --early $(PAIR_PLACE_DEF)
+	signoff run $(PAIR_CONFIG) -j $(PAIR_THREADS) $(PAIR_SIGNOFF_VARS) --early $(PAIR_PLACE_DEF)
 
 # Flat timing, in each mode and corner first with the copies as their Liberty views and then flat, with
 # each copy's final netlist and parasitics under its instance. Setup is timed at SS and hold at FF. The
@@ -103,13 +118,14 @@ PAIR_FLAT_DIR := $(PAIR_BUILD)/flat
 PAIR_MODES := func shift
 PAIR_CORNERS := SS FF
 
-# $(call flat_timing,VIEW,MODE,CORNER,OUT_DIR,SPEF_STRIPE0,SPEF_STRIPE1)
+# $(call flat_timing,VIEW,MODE,CORNER,OUT_DIR,COPIES_WITHOUT_PARASITICS)
 flat_timing = FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(4) \
-    FLAT_SDC=$$(test "$(2)" = func && echo $(PAIR_FUNC_SDC) || echo integration/constraints/$(2).sdc) \
+    FLAT_SDC=$$(test "$(2)" = func && echo $(PAIR_FUNC_SDC) || echo $(PAIR_SHIFT_SDC)) \
     FLAT_TOP_NETLIST=$(PAIR_FLOW)/13_final.v FLAT_TOP_SPEF=$(PAIR_FLOW)/13_final_SS.spef \
-    FLAT_BLOCK_LIB_SS=$(PAIR_VIEWS)/hyannis_cup_slow.lib FLAT_BLOCK_LIB_FF=$(PAIR_VIEWS)/hyannis_cup_fast.lib \
+    FLAT_DESIGN=$(PAIR) FLAT_BLOCK_MASTER=$(PAIR_BLOCK) FLAT_COPIES="$(PAIR_FLAT_COPIES)" \
+    FLAT_BLOCK_LIB_SS=$(PAIR_BLOCK_SLOW_LIB) FLAT_BLOCK_LIB_FF=$(PAIR_BLOCK_FAST_LIB) \
     FLAT_BLOCK_NETLIST=$(PAIR_BLOCK_NETLIST) FLAT_BLOCK_SDC=$(PAIR_BLOCK_SDC) \
-    FLAT_SPEF_u_stripe0=$(5) FLAT_SPEF_u_stripe1=$(6) \
+    $(foreach copy,$(PAIR_COPIES),FLAT_SPEF_$(copy)=$(if $(filter $(copy),$(5)),,$(PAIR_BLOCK_SPEF))) \
     sta -no_init -no_splash -threads $(PAIR_THREADS) -exit integration/scripts/flat_timing.tcl > $(4)/$(1)_$(2)_$(3).log 2>&1 \
     || { grep -E '^(FAIL|FLAT TIMING|Error)' $(4)/$(1)_$(2)_$(3).log; false; }
 
@@ -118,8 +134,8 @@ pair-flat: $(PAIR_FLOW)/13_final.v $(PAIR_FLOW)/13_final_SS.spef integration/scr
 	status=0; \
 	for mode in $(PAIR_MODES); do \
 	    for corner in $(PAIR_CORNERS); do \
-	        $(call flat_timing,liberty,$${mode},$${corner},$(PAIR_FLAT_DIR),,) || status=1; \
-	        $(call flat_timing,flat,$${mode},$${corner},$(PAIR_FLAT_DIR),$(PAIR_BLOCK_SPEF),$(PAIR_BLOCK_SPEF)) || status=1; \
+	        $(call flat_timing,liberty,$${mode},$${corner},$(PAIR_FLAT_DIR),) || status=1; \
+	        $(call flat_timing,flat,$${mode},$${corner},$(PAIR_FLAT_DIR),) || status=1; \
 	        grep -E '^(FAIL|FLAT TIMING)' $(PAIR_FLAT_DIR)/flat_$${mode}_$${corner}.log || true; \
 	    done; \
 	done; \
@@ -128,14 +144,15 @@ pair-flat: $(PAIR_FLOW)/13_final.v $(PAIR_FLOW)/13_final_SS.spef integration/scr
 
 # The flat run must fail when a copy is read without its parasitics.
 PAIR_FLAT_SELFTEST := $(PAIR_BUILD)/flat_selftest
+PAIR_BARE_COPY := $(lastword $(PAIR_COPIES))
 
 pair-flat-selftest: $(PAIR_FLOW)/13_final.v $(PAIR_FLOW)/13_final_SS.spef integration/scripts/flat_timing.tcl $(PAIR_SDC_FILES)
 	rm -rf $(PAIR_FLAT_SELFTEST) && mkdir -p $(PAIR_FLAT_SELFTEST)
 	for corner in $(PAIR_CORNERS); do \
-	    $(call flat_timing,liberty,func,$${corner},$(PAIR_FLAT_SELFTEST),,); \
-	    if $(call flat_timing,flat,func,$${corner},$(PAIR_FLAT_SELFTEST),$(PAIR_BLOCK_SPEF),); then \
+	    $(call flat_timing,liberty,func,$${corner},$(PAIR_FLAT_SELFTEST),); \
+	    if $(call flat_timing,flat,func,$${corner},$(PAIR_FLAT_SELFTEST),$(PAIR_BARE_COPY)); then \
 	        echo "flat timing passed a copy without parasitics at $${corner}"; false; fi; \
-	    grep -m1 '^FAIL u_stripe1: [0-9]* drivers without parasitics' $(PAIR_FLAT_SELFTEST)/flat_func_$${corner}.log; \
+	    grep -m1 '^FAIL $(PAIR_BARE_COPY): [0-9]* drivers without parasitics' $(PAIR_FLAT_SELFTEST)/flat_func_$${corner}.log; \
 	done
 	@echo "pair-flat-selftest: the flat run failed on a copy without parasitics"
 
@@ -148,7 +165,6 @@ pair-flat-selftest: $(PAIR_FLOW)/13_final.v $(PAIR_FLOW)/13_final_SS.spef integr
 
 PAIR_FLAT_IR_DIR := $(PAIR_BUILD)/flat_ir
 PAIR_FLAT_IR_DEF := $(PAIR_FLAT_IR_DIR)/$(PAIR)_flat.def
-PAIR_COPIES := u_stripe0 u_stripe1
 PAIR_BLOCK_DESIGN := hyannis_cup
 PAIR_BLOCK_DEF := build/hyannis_cup/flow/14_final.def
 PAIR_BLOCK_CONFIG := signoff/hyannis_cup.toml

@@ -93,7 +93,7 @@ proc slice_offset {arrivals slice} {
 }
 
 proc slice_copy {slice} {
-    expr {[string index $slice end] ? "u_stripe1" : "u_stripe0"}
+    dict get $::slice_copies $slice
 }
 
 proc report_clock_arrivals {name {corners {SS FF}}} {
@@ -105,8 +105,10 @@ proc report_clock_arrivals {name {corners {SS FF}}} {
             lassign [dict get $arrivals $inst] arrival insertion
             puts $report [format "%-4s %-10s %9.1f %9.1f %9.1f" $corner $inst $arrival $insertion [expr {$arrival + $insertion}]]
         }
-        lassign [lmap inst $::block_instances {lindex [dict get $arrivals $inst] 0}] lower upper
-        puts $report [format "%-4s copies' clk pins apart by %.1f ps" $corner [expr {abs($lower - $upper)}]]
+        if {[llength $::block_instances] > 1} {
+            lassign [lmap inst $::block_instances {lindex [dict get $arrivals $inst] 0}] lower upper
+            puts $report [format "%-4s copies' clk pins apart by %.1f ps" $corner [expr {abs($lower - $upper)}]]
+        }
         foreach slice $::slices {
             lassign [dict get $arrivals $slice] arrival - low high
             set flops [llength [get_pins -quiet $slice.*/CLK]]

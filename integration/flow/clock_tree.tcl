@@ -13,17 +13,26 @@ clock_tree_synthesis \
     -buf_list $clock_buffers \
     {*}[tool_options clock_tree_options]
 
-# The trunk to the upper copy runs the whole west margin, so it keeps to the two upper signal layers at
-# double width and spacing.
-set trunk [clock_path_nets [get_pins u_stripe1/clk]]
-create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2 M8:M9 *1} -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
-foreach net $trunk {
-    assign_ndr -ndr clock_trunk -net $net
+# A trunk that runs a whole margin, as the one to cup_pair's upper copy, keeps to the two upper signal layers
+# at double width and spacing.
+if {[llength $clock_trunk_pins]} {
+    set trunk {}
+    foreach pin $clock_trunk_pins {
+        foreach net [clock_path_nets [get_pins $pin]] {
+            if {$net ni $trunk} {
+                lappend trunk $net
+            }
+        }
+    }
+    create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2 M8:M9 *1} -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
+    foreach net $trunk {
+        assign_ndr -ndr clock_trunk -net $net
+    }
+    if {[llength [info commands hold_nets_to_layers]]} {
+        hold_nets_to_layers $clock_trunk_layers [get_nets $trunk]
+    }
+    puts "clock tree: trunk to [join $clock_trunk_pins {, }] of [llength $trunk] nets, [join $trunk {, }]"
 }
-if {[llength [info commands hold_nets_to_layers]]} {
-    hold_nets_to_layers $clock_trunk_layers [get_nets $trunk]
-}
-puts "clock tree: trunk to u_stripe1 of [llength $trunk] nets, [join $trunk {, }]"
 
 # Port budgets follow the tree, so the constraints are read again with the clocks propagated.
 set ::clock_tree_built 1

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_lefs
 read_corner_libs SS
 read_verilog $::env(FLOW_NETLIST)
-link_design cup_pair
+link_design $design_name
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -12,8 +12,9 @@ set block [ord::get_db_block]
 set master [$db findMaster $block_master]
 set block_width [microns [$master getWidth]]
 set block_height [microns [$master getHeight]]
+set copies [llength $block_instances]
 set channel [expr {$stripe_pitch - $block_height}]
-if {$channel < 10.0} {
+if {$copies > 1 && $channel < 10.0} {
     error "floorplan: a stripe pitch of $stripe_pitch um leaves a channel of [format %.2f $channel] um under the upper copy"
 }
 
@@ -27,7 +28,7 @@ set core_bottom $core_margin
 set block_x [on_grid [expr {$core_left + $west_margin}] 0.432]
 set block_y [on_grid [expr {$core_bottom + $south_margin}] 2.16]
 set core_width [expr {round(($block_x - $core_left + $block_width + $east_margin) / $site_width) * $site_width}]
-set core_height [expr {round(($block_y - $core_bottom + $stripe_pitch + $block_height + $north_margin) / $row_height) * $row_height}]
+set core_height [expr {round(($block_y - $core_bottom + ($copies - 1) * $stripe_pitch + $block_height + $north_margin) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
@@ -37,7 +38,7 @@ initialize_floorplan \
     -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
-# both copies R0 at one x, u_stripe0 to the south
+# copies R0 at one x, the first to the south
 set halo [expr {round($block_halo * [$block getDbUnitsPerMicron])}]
 set y $block_y
 foreach inst [block_insts] {

@@ -7,7 +7,6 @@ PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 TECH_LEF = "lef/asap7_tech_1x_201209.lef"
 CELL_LEFS = ["lef/asap7sc7p5t_28_L_1x_220121a.lef", "lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 CELL_GDS = ["gds/asap7sc7p5t_28_L_220121a.gds", "gds/asap7sc7p5t_28_SL_220121a.gds"]
-BLOCK = "hyannis_cup"
 
 # The kit draws no layout for its SRAMs, so they stay empty cells inside the block.
 EMPTY_ALLOWED = ("fakeram7_",)
@@ -31,7 +30,17 @@ def read_def(def_path, block_lef):
     return layout
 
 
+def block_name(block_lef):
+    with open(block_lef) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2 and words[0] == "MACRO":
+                return words[1]
+    sys.exit("merge: %s holds no macro" % block_lef)
+
+
 def main(def_path, block_lef, block_gds, gds_path):
+    block = block_name(block_lef)
     layout = read_def(def_path, block_lef)
     top = layout.top_cell()
 
@@ -45,8 +54,8 @@ def main(def_path, block_lef, block_gds, gds_path):
     options = db.LoadLayoutOptions()
     options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     layout.read(block_gds, options)
-    if layout.cell(BLOCK) is None or layout.cell(BLOCK).is_empty():
-        sys.exit("merge: %s gives no layout for %s" % (block_gds, BLOCK))
+    if layout.cell(block) is None or layout.cell(block).is_empty():
+        sys.exit("merge: %s gives no layout for %s" % (block_gds, block))
 
     merged = db.Layout()
     merged.dbu = layout.dbu

@@ -24,7 +24,7 @@ foreach name $south {
     set x [expr {$x + $pin_pitch}]
 }
 
-# Each stripe's video pins face the pins of its own copy, on the west and east edges.
+# The video pins of each copy's ports face that copy's own pins, on the west and east edges.
 proc pin_span {inst pattern} {
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -38,16 +38,14 @@ proc pin_span {inst pattern} {
     list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]
 }
 
-set stripe 0
-foreach inst [block_insts] {
+foreach inst [block_insts] prefix $video_prefixes {
     foreach {side pattern} {left vin_* right vout_*} {
         lassign [pin_span $inst $pattern] low high
         set middle [expr {($low + $high) / 2}]
-        set names [port_names s${stripe}_$pattern]
+        set names [port_names $prefix$pattern]
         set half [expr {max($high - $low, [llength $names] * 0.192) / 2 + 2.0}]
         set_io_pin_constraint -pin_names $names -region $side:[expr {$middle - $half}]-[expr {$middle + $half}] -group -order
     }
-    incr stripe
 }
 place_pins -hor_layers M4 -ver_layers M5
 

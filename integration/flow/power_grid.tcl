@@ -45,7 +45,7 @@ proc supply_pins {inst} {
 
 # The top's M9 straps continue the copies' own M9 pins, so their width, pitch and offset are read from
 # the lower copy and must hold for the upper one too.
-lassign [block_insts] lower upper
+set lower [lindex [block_insts] 0]
 set pins [supply_pins $lower]
 lassign [lindex $pins 0] first_net first_left first_right
 set strap_width [expr {$first_right - $first_left}]
@@ -61,8 +61,10 @@ foreach net {VDD VSS} {
         }
     }
 }
-if {[lsort [lmap pin [supply_pins $upper] {lrange $pin 0 2}]] ne [lsort [lmap pin $pins {lrange $pin 0 2}]]} {
-    error "grid: the M9 pins of [$upper getName] do not lie on those of [$lower getName]"
+foreach upper [lrange [block_insts] 1 end] {
+    if {[lsort [lmap pin [supply_pins $upper] {lrange $pin 0 2}]] ne [lsort [lmap pin $pins {lrange $pin 0 2}]]} {
+        error "grid: the M9 pins of [$upper getName] do not lie on those of [$lower getName]"
+    }
 }
 set starts_with [expr {$first_net eq "VDD" ? "POWER" : "GROUND"}]
 set m9_offset [expr {fmod(($first_left + $first_right) / 2 - $core_left, $upper_pitch)}]

@@ -24,10 +24,15 @@ proc cell_libs {corner} {
     return $libs
 }
 
-# block views
+# top, copies and slices
+set design_name cup_pair
 set block_master hyannis_cup
 set block_instances {u_stripe0 u_stripe1}
 set slices {u_input0 u_output0 u_input1 u_output1}
+set slice_copies {u_input0 u_stripe0 u_output0 u_stripe0 u_input1 u_stripe1 u_output1 u_stripe1}
+set video_prefixes {s0_ s1_}
+
+# block views
 set block_views $::env(FLOW_BLOCK_VIEWS)
 set block_lef $::env(FLOW_BLOCK_LEF)
 set block_libs [dict create SS $block_views/hyannis_cup_slow.lib TT $block_views/hyannis_cup_typical.lib \
@@ -87,6 +92,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_max_skew 20
 set clock_trunk_layers M6-M7
+set clock_trunk_pins {u_stripe1/clk}
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set balance_tolerance 15.0
 set balance_rounds 3
@@ -103,3 +109,8 @@ set route_iterations 64
 
 # fill
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# A trial of another block reads its own settings over these.
+if {[info exists ::env(FLOW_TRIAL_SETTINGS)] && $::env(FLOW_TRIAL_SETTINGS) ne ""} {
+    source $::env(FLOW_TRIAL_SETTINGS)
+}

@@ -1,11 +1,16 @@
-# one mode and one corner of cup_pair, flat or with the copies as their Liberty views
+# one mode and one corner of a trial, flat or with the copies as their Liberty views
 set view $::env(FLAT_VIEW)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out_dir $::env(FLAT_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
-set block_instances {u_stripe0 u_stripe1}
+
+# top and copies, each copy with the slices in front of it and behind it
+set design $::env(FLAT_DESIGN)
+set block_master $::env(FLAT_BLOCK_MASTER)
+set copies $::env(FLAT_COPIES)
+set block_instances [lmap {name input output} $copies {set name}]
 file mkdir $out_dir
 set failures {}
 
@@ -46,7 +51,7 @@ if {$view eq "flat"} {
     read_verilog $::env(FLAT_BLOCK_NETLIST)
 }
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design cup_pair
+link_design $design
 
 # Each copy must be linked to its netlist in the flat run, and be the Liberty cell in the other.
 foreach name $block_instances {
@@ -55,7 +60,7 @@ foreach name $block_instances {
         fail "$name: no such instance"
     } elseif {$view eq "flat" && (![get_property $inst is_hierarchical] || ![llength [get_cells -quiet $name/*]])} {
         fail "$name: not linked to the block's netlist"
-    } elseif {$view ne "flat" && [get_property $inst ref_name] ne "hyannis_cup"} {
+    } elseif {$view ne "flat" && [get_property $inst ref_name] ne $block_master} {
         fail "$name: not the block's Liberty cell"
     }
 }
@@ -182,9 +187,8 @@ proc worst {delay corner args} {
 }
 
 set boundaries {}
-foreach stripe {0 1} {
-    set block u_stripe$stripe
-    foreach {slice side} [list u_input$stripe vin u_output$stripe vout] {
+foreach {block input output} $copies {
+    foreach {slice side} [list $input vin $output vout] {
         set registers [slice_registers $slice]
         set into [get_pins -quiet $block/${side}_* -filter "direction == input"]
         set out_of [get_pins -quiet $block/${side}_* -filter "direction == output"]
@@ -228,10 +232,10 @@ if {$view eq "flat" && $mode eq "func"} {
         fail "the block's constraints name no reference register of clk"
     } else {
         set rows {}
-        foreach stripe {0 1} {
-            set registers [rise_arrival [get_pins u_stripe$stripe/$reference] $corner]
-            lappend rows [format "%-4s %-10s %9.1f %9s  (%s)" $corner u_stripe$stripe $registers "" $reference]
-            foreach slice [list u_input$stripe u_output$stripe] {
+        foreach {block input output} $copies {
+            set registers [rise_arrival [get_pins $block/$reference] $corner]
+            lappend rows [format "%-4s %-10s %9.1f %9s  (%s)" $corner $block $registers "" $reference]
+            foreach slice [list $input $output] {
                 set arrivals [lmap cell [slice_registers $slice] {rise_arrival [get_pins [get_full_name $cell]/CLK] $corner}]
                 set slice_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
                 lappend rows [format "%-4s %-10s %9.1f %+9.1f" $corner $slice $slice_mean [expr {$slice_mean - $registers}]]
