@@ -502,3 +502,4 @@ unit:
 include integration/pair.mk
 include eco/eco.mk
 include full_width/full_width.mk
+include integration/fw_trial.mk
