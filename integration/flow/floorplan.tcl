@@ -48,8 +48,10 @@ foreach inst [block_insts] {
     puts [format "floorplan: %s at (%.3f, %.3f)" [$inst getName] $block_x $y]
     set y [expr {$y + $stripe_pitch}]
 }
-puts [format "floorplan: die %.3f x %.3f um, copies %.3f x %.3f um, channel %.2f um" \
-    $die_width $die_height $block_width $block_height $channel]
+puts [format "floorplan: die %.3f x %.3f um, copies %.3f x %.3f um" $die_width $die_height $block_width $block_height]
+if {$copies > 1} {
+    puts [format "floorplan: channel %.2f um" $channel]
+}
 
 read_timing_setup
 save_stage 1_floorplan
