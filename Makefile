@@ -354,10 +354,12 @@ $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
 	python3 scripts/cell_models.py $@
 
-scan-shift: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS) tb/cup_scan_tb.sv scripts/scan_chain_include.py
+SCAN_TB ?= tb/cup_scan_tb.sv
+
+scan-shift: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_TB) scripts/scan_chain_include.py
 	rm -rf $(CHECK_DIR)/scan && mkdir -p $(CHECK_DIR)/scan
 	python3 scripts/scan_chain_include.py $(SCAN_CHAINS) $(SCAN_NETLIST) $(CHECK_DIR)/scan/scan_chains.svh
-	$(call simulate,cup_scan_tb,$(CELL_MODELS) $(MACRO_MODEL_FILES) $(SCAN_NETLIST) tb/cup_scan_tb.sv,$(CHECK_DIR)/scan,SCAN SHIFT PASS)
+	$(call simulate,cup_scan_tb,$(CELL_MODELS) $(MACRO_MODEL_FILES) $(SCAN_NETLIST) $(SCAN_TB),$(CHECK_DIR)/scan,SCAN SHIFT PASS)
 	grep '^chain' $(CHECK_DIR)/scan/sim.log
 
 XCHECK_TB ?= tb/cup_xcheck_tb.sv

@@ -20,3 +20,15 @@ set clock_reach_step 5.4
 
 # own checks
 set sram_count 16
+
+# clock tree
+# The tree spans a core of about 314 x 197 um. Beside the block's buffers, the two largest give its long upper
+# wires fewer levels, and on the first placement they took the latest register from 353.7 to 341.4 ps at the
+# slow corner on global-route estimates.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# The interface leaves that are resized towards the latest register keep their sinks' clock slew in bounds, as
+# in the 1.2 GHz grade.
+set leaf_resize_max_slew 80
+# Each SRAM's clock buffer may also take the two largest SLVT sizes. With the block's list, the narrow SRAM of bank
+# 5 kept 22.6 ps of lead at FF on global-route estimates with a BUFx12f, and 23.7 ps on the extracted layout.
+lappend sram_clock_buffers BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL

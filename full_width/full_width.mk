@@ -72,8 +72,34 @@ fw-clock-report: $(FW_DESIGN)
 fw-sram-hold: $(FW_DESIGN)
 	$(fw_flow_make) sram-hold SRAM_HOLD_STAGE=$(SRAM_HOLD_STAGE)
 
+# The copy's own scan and four-state benches name the derivative's top.
 fw-own-checks: $(FW_DESIGN)
-	$(fw_flow_make) own-checks
+	$(fw_flow_make) own-checks SCAN_TB=$(FW_SOURCE)/tb/cup_scan_tb.sv XCHECK_TB=$(FW_SOURCE)/tb/cup_xcheck_tb.sv
 
 fw-early: $(FW_DESIGN)
 	$(fw_flow_make) early CONFIG=signoff/$(FW).toml
+
+.PHONY: fw-equiv fw-synth-equiv
+
+# equivalence of the derivative's placed netlist, and of its synthesis, with its patched RTL
+fw-equiv: $(FW_DESIGN)
+	$(fw_flow_make) equiv
+
+fw-synth-equiv: $(FW_DESIGN)
+	$(fw_flow_make) synth-equiv
+
+.PHONY: fw-bench fw-views-commit fw-ci
+
+FW_CONFIG := signoff/$(FW).toml
+
+fw-bench: $(FW_DESIGN)
+	signoff run $(FW_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/$(FW).bench
+
+# The LEF and Liberty views are committed, and sign-off holds them to the ones built again.
+fw-views-commit: fw-views
+	mkdir -p views/$(FW)
+	cp $(addprefix $(FW_BUILD)/flow/views/,$(FW).lef $(FW)_slow.lib $(FW)_typical.lib $(FW)_fast.lib) views/$(FW)/
+
+# the derivative in CI: its bench, coverage and mutants, its flow through placement with the floorplan check,
+# the proof of its placed netlist against its patched RTL, and sign-off's early check on it
+fw-ci: fw-bench fw-place fw-floorplan-check fw-equiv fw-early

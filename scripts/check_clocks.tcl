@@ -64,6 +64,37 @@ if {[dict size $arrival]} {
     result [expr {$latest - $earliest <= $skew_limit}] [format "skew %.1f ps (limit %.0f)" [expr {$latest - $earliest}] $skew_limit]
 }
 
+# farthest sink from the clock pin by Manhattan distance, held to the settings' clock reach where they give one
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+set dbu [$block getDbUnitsPerMicron]
+set farthest -1
+foreach pin [all_registers -clock_pins] {
+    set name [string map {\\ {}} [get_full_name $pin]]
+    if {![dict exists $arrival $name]} {
+        continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+        continue
+    }
+    set distance [expr {double(abs($x - $clock_x) + abs($y - $clock_y)) / $dbu}]
+    if {$distance > $farthest} {
+        set farthest $distance
+        set farthest_pin $name
+    }
+}
+if {$farthest < 0} {
+    result 0 "farthest sink: no sink has a location"
+} elseif {[info exists clock_reach]} {
+    result [expr {$farthest <= $clock_reach}] [format "farthest sink %.1f um from clk (reach %.0f) at %s, arrival %.1f ps" \
+        $farthest $clock_reach $farthest_pin [dict get $arrival $farthest_pin]]
+} else {
+    lappend lines [format "NOTE farthest sink %.1f um from clk at %s, arrival %.1f ps" $farthest $farthest_pin \
+        [dict get $arrival $farthest_pin]]
+}
+
 # SRAM clock against the registers that drive its inputs
 proc sequential {inst} {
     regexp {^(SDF|DFF|DHL|DLL|fakeram)} [[$inst getMaster] getName]

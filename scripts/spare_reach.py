@@ -11,15 +11,14 @@ import re
 import sys
 from collections import defaultdict
 
-UNITS = [
+# the line buffer's banks follow the window, one unit each, as many as the layout holds
+UNITS_BEFORE_BANKS = [
     ("lanes and output stage", r"u_lane|u_output", "clk"),
     ("classifier", r"u_classifier", "clk"),
     ("tap file", r"u_tapfile", "clk"),
     ("window and tensor", r"u_window|u_tensor", "clk"),
-    ("bank 0 channel", r"u_linebuf\.u_bank\\?\[0\\?\]", "clk"),
-    ("bank 1 channel", r"u_linebuf\.u_bank\\?\[1\\?\]", "clk"),
-    ("bank 2 channel", r"u_linebuf\.u_bank\\?\[2\\?\]", "clk"),
-    ("bank 3 channel", r"u_linebuf\.u_bank\\?\[3\\?\]", "clk"),
+]
+UNITS_AFTER_BANKS = [
     ("input and frame control", r"u_input", "clk"),
     ("configuration registers", r"u_config", "clk"),
     ("ring", r"u_ring", "ring_clk"),
@@ -49,6 +48,13 @@ for name, master, x, y in placed:
 # spare flops on ring_clk are named for their domain
 def flop_domain(name):
     return "ring_clk" if "_flop_ring_clk_" in name else "clk"
+
+banks = sorted({int(index) for index in re.findall(r"u_linebuf\.u_bank\\?\[(\d+)\\?\]", " ".join(registers))})
+if not banks:
+    sys.exit("spare reach: no line buffer bank registers")
+UNITS = UNITS_BEFORE_BANKS + [
+    (f"bank {bank} channel", rf"u_linebuf\.u_bank\\?\[{bank}\\?\]", "clk") for bank in banks
+] + UNITS_AFTER_BANKS
 
 failures = 0
 print(f"{'unit':26} {'registers':>9} {'box (um)':>28} {'gates':>6} {'flops':>6}")
