@@ -42,3 +42,12 @@ sources.VSS = [
     ["M9", 263.36, 36.56], ["M9", 263.36, 79.76], ["M9", 263.36, 122.96], ["M9", 263.36, 166.16],
     ["M9", 306.56, 36.56], ["M9", 306.56, 79.76], ["M9", 306.56, 122.96], ["M9", 306.56, 166.16],
 ]
+
+# hand-off views, committed and built again by make fw-views
+[[rebuilt]]
+committed = "views/hyannis_cup_fw/hyannis_cup_fw.lef"
+built = "build/hyannis_cup_fw/flow/views/hyannis_cup_fw.lef"
+
+[[rebuilt]]
+committed = "views/hyannis_cup_fw/hyannis_cup_fw_*.lib"
+built = "build/hyannis_cup_fw/flow/views/hyannis_cup_fw_*.lib"
