@@ -10,7 +10,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: tools-present all synth floorplan place cts route final views views-commit pair-ci clock-report equiv synth-equiv frozen-equiv bench early floorplan-check ci signoff clean FORCE
+.PHONY: tools-present all synth floorplan place cts route final views views-commit pair-ci clock-report equiv synth-equiv frozen-equiv bench early floorplan-check ci ci-block signoff clean FORCE
 
 all: final
 
@@ -287,7 +287,18 @@ early: $(PLACE_DEF)
 floorplan-check: $(PLACE_DEF)
 	FLOORPLAN_DEF=$(PLACE_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl
 
-ci: tools-present bench place equiv early floorplan-check pair-ci grade-ci
+# The block's checks and the derivative's run side by side, each in build folders of its own, and the
+# derivative's log follows the block's.
+ci: tools-present
+	@mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory -k fw-ci > build/ci_fw.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory -k ci-block || status=1; \
+	wait $$lane || { echo "ci: the derivative's checks failed"; status=1; }; \
+	echo "ci: the derivative's checks"; cat build/ci_fw.log; \
+	exit $$status
+
+ci-block: bench place equiv early floorplan-check pair-ci grade-ci
 
 # The trial's early run reads the block's views, so the block is built to its views first.
 pair-ci: views

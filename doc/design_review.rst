@@ -613,3 +613,85 @@ were found.
      - Useful skew is not a lever. Synthesis and placement are timed at
        833 ps from the first run, and the repair prefers Vt swaps.
      - the record of run grade_branch_reach
+
+Release 1.5 review
+------------------
+
+The plan's section on the full-width derivative was read once when it was
+added, against the requirements and the whole plan. The doubled line buffer
+was worked through at every width from 8 to 8,192 columns, across bank
+boundaries and at the wrap to word 0, without a fault. Three serious faults
+and three minor ones were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FW-1
+     - The far corner lies about 510 um from the clock pin, against about
+       395 um in the block, whose insertion delay is 281 ps, so a sink there
+       would arrive near 360 ps against 350. The banks' interface
+       registers are clocked late for the SRAM lead, so they are the latest
+       sinks by design, and the first plan put them with the macros in the
+       far half. The grade's reach of the SRAM clock buffers had cost 14.6
+       ps on eight branches.
+     - serious
+     - Every clock sink, the interface registers and the macros' clock
+       pins included, stays within about 430 um of the clock pin. The
+       macro bodies take the far corner, mirrored so that each clock pin
+       lies at the near end of its pin edge. The insertion delay aims at
+       320 ps, and the reach of the SRAM clock buffers is chosen by a tree
+       trial judged on insertion as well as on hold buffers.
+     - the own clock check on the derivative's layout, with the farthest
+       sink's distance and arrival, and the tree trials (run full_width)
+   * - FW-2
+     - The plan dropped the trial because the derivative is carried once,
+       but the trial proves the views, and the block's first trial found
+       M9 pins inside an obstruction that sign-off had passed. The
+       derivative's LEF and Liberty are new.
+     - serious
+     - A one-copy trial ``cup_fw_trial`` with its own limits, the
+       neighbouring-stage slices and the project's flat timing in both
+       modes.
+     - ``cup_fw_trial``'s full sign-off run and its flat timing
+   * - FW-3
+     - The chain length, ``width_words``, the beat tag and the bank count
+       are fixed in the package and the line buffer, a package takes no
+       parameters, and release 1.3's source patch removes the exact
+       chain-length line. Editing the shared sources would break ``make eco
+       ECO=video_range`` and leave release 1.2's final DEF to synthesis
+       naming.
+     - serious
+     - The derivative is two patches in full_width/, applied by make to a
+       copy of release 1.3's patched sources, with the top renamed
+       ``hyannis_cup_fw``.
+     - the byte-for-byte rebuild of release 1.2's, release 1.3's and the
+       grade's final DEFs from the release commit
+   * - FW-4
+     - The macro power was given as the added figure only. Sign-off adds
+       3.0 and 0.6 mW to each macro's own Liberty power, so the sixteen
+       macros come to about 80 mW and the block to about 110 mW.
+     - minor
+     - The plan states both, as estimates.
+     - the derivative's power by class (run full_width)
+   * - FW-5
+     - The area estimate left out four banks' interface registers. With
+       them the cells and taps are about 7,700 um2 and the die about
+       63,000 um2, 1.5% under the first ceiling, which the band's low end
+       would break.
+     - minor
+     - The ceiling is 66,000 um2, and the floorplan check's band of 54%
+       plus or minus 1 point sets the outline.
+     - the floorplan check and the outline goal (run full_width)
+   * - FW-6
+     - CI lacked the derivative's floorplan check and its equivalence
+       proof, and its time was assumed.
+     - minor
+     - Both join CI with the early checks of the derivative and its trial,
+       and the CI time is measured.
+     - CI (.ci/run) on a fresh clone

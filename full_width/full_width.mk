@@ -101,5 +101,23 @@ fw-views-commit: fw-views
 	cp $(addprefix $(FW_BUILD)/flow/views/,$(FW).lef $(FW)_slow.lib $(FW)_typical.lib $(FW)_fast.lib) views/$(FW)/
 
 # the derivative in CI: its bench, coverage and mutants, its flow through placement with the floorplan check,
-# the proof of its placed netlist against its patched RTL, and sign-off's early check on it
-fw-ci: fw-bench fw-place fw-floorplan-check fw-equiv fw-early
+# the proof of its placed netlist against its patched RTL, and sign-off's early check on it and on its trial,
+# which reads the committed views
+fw-ci: fw-bench fw-unit fw-place fw-floorplan-check fw-equiv fw-early fw-trial-early
+
+# The copy's model self-test, unit benches, SRAM bench and four-state check, since its RTL and benches differ
+# from the release's
+.PHONY: fw-unit
+FW_UNIT_DIR := $(FW_BUILD)/unit
+
+fw-unit: $(FW_DESIGN)
+	rm -rf $(FW_UNIT_DIR) && mkdir -p $(FW_UNIT_DIR)
+	python3 -m unittest discover -s $(FW_SOURCE)/tests/model
+	$(FW_SOURCE)/tests/unit/run.sh $(FW_UNIT_DIR)
+	$(FW_SOURCE)/tests/unit/datapath/run.sh $(FW_UNIT_DIR)/datapath
+	cd $(FW_SOURCE) && verilator --binary --timing -j 4 --top-module cup_sram_tb -Mdir $(abspath $(FW_UNIT_DIR))/sram \
+	    tb/cup_sram_tb.sv rtl/cup_sram_256x256.sv rtl/cup_sram_256x32.sv rtl/models/fakeram7_256x256.sv \
+	    rtl/models/fakeram7_256x32.sv
+	$(FW_UNIT_DIR)/sram/Vcup_sram_tb
+	$(MAKE) --no-print-directory xcheck RTL_FILES="$(fw_files)" XCHECK_TB=$(FW_SOURCE)/tb/cup_xcheck_tb.sv \
+	    CHECK_DIR=$(FW_UNIT_DIR)
