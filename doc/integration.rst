@@ -273,3 +273,57 @@ and +2,272.4 and +6.3 ps in ``shift``. The slack of every path between a
 slice and a copy agrees with the Liberty views within 2.0 ps. The slices
 are clocked 17.6 to 24.3 ps after the copies' reference register at SS and
 0.4 ps before to 6.0 ps after it at FF.
+
+The full-width derivative
+-------------------------
+
+``hyannis_cup_fw`` (release 1.5) carries one copy across a whole 8K picture
+at 60 Hz. It has the base's ports pin for pin and the base's edges, but an
+outline, pin places, M9 supply pins and views of its own, in
+views/hyannis_cup_fw (``make fw-views``). Figures are those of run
+full_width.
+
+The block is 318.222 um wide and 200.88 um tall (63,924.4 um2, 1.58:1), with
+its origin at the southwest corner, and is placed R0. Signal pins lie on the
+die edge, 0.108 um apart within a group, and the video pins stand in the
+band between the two macro rows.
+
+=========================  =====  =====  ==================================
+pins                       edge   layer  position along the edge (um)
+=========================  =====  =====  ==================================
+``vin_cb[9:0]``            west   M4     y 106.38 to 107.24
+``vin_cr[9:0]``            west   M4     y 107.34 to 108.20
+``vin_eol``                west   M4     y 108.30
+``vin_luma[19:0]``         west   M4     y 108.40 to 110.22
+``vin_ready``              west   M4     y 110.32
+``vin_sof``                west   M4     y 110.41
+``vin_valid``              west   M4     y 110.51
+``vout_eol``               east   M4     y 100.24
+``vout_pixel[59:0]``       east   M4     y 100.33 to 106.00
+``vout_ready``             east   M4     y 106.09
+``vout_sof``               east   M4     y 106.19
+``vout_valid``             east   M4     y 106.28
+south pins                 south  M5     as the base's, ``clk`` at x 2.70
+=========================  =====  =====  ==================================
+
+The configuration chain is 175 bits, one copy a chip. ``width_words`` takes
+bits 14 to 4 (11 bits, power-on default 2047), every field above it moves
+up one bit from release 1.3's, and ``video_range`` is bit 174. A host that
+shifts release 1.3's 174 bits leaves every field above ``width_words`` a
+bit low. The fields and their defaults are in the specification's section
+Full-width derivative.
+
+The grid is the base's, with M9 straps of 1.8 um on a 10.8 um pitch out to
+the die edge, and the chip's bumps on every fourth strap of a rail, 43.2 um
+apart: VDD at x 7.76 + 43.2 k and y 29.36 + 43.2 j, VSS at x 4.16 + 43.2 k
+and y 36.56 + 43.2 j (k from 0 to 7, j from 0 to 3). On the workload at TT
+the block draws 117.33 mW, of which the sixteen SRAMs' 79.68 mW rest on the
+specification's estimates, and the static drop from those bumps is 1.94% on
+VDD and 1.78% on VSS.
+
+Clock timing and budgets are the base's. From the extracted layout, the
+SRAM clock pins come 253.9 to 274.5 ps after the ``clk`` pin at SS and the
+registers up to 323.7 ps, and the mean register arrival, to which the
+neighbouring stages are balanced, is 307.2 ps at SS, 242.1 ps at TT and
+207.6 ps at FF (the Liberty views carry it). Every sink lies within 425 um
+of the ``clk`` pin.
