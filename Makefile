@@ -304,10 +304,10 @@ ci-block: bench place equiv early floorplan-check pair-ci grade-ci
 pair-ci: views
 	$(MAKE) --no-print-directory pair-early
 
-# Both levels of both grades are built and signed off, each trial after its block, whose passing run it needs,
-# and each ECO of the release is built on the block's layout and signed off with its own configuration. The own
-# checks, the ECOs, the grade and the trials run even when a block's run fails, and any failure fails the
-# target. SIGNOFF_FLAGS passes --record or --release to every run.
+# Both levels of both grades and of the full-width derivative are built and signed off, each trial after its
+# block, whose passing run it needs, and each ECO of the release is built on the block's layout and signed off
+# with its own configuration. The own checks, the ECOs, the grade, the derivative and the trials run even when
+# a block's run fails, and any failure fails the target. SIGNOFF_FLAGS passes --record or --release to every run.
 ECOS := trial video_range
 SIGNOFF_FLAGS ?=
 
@@ -325,6 +325,11 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	$(MAKE) --no-print-directory pair-1200-final pair-1200-flat || status=1; \
 	signoff run signoff/cup_pair_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory fw fw-views || status=1; \
+	signoff run $(FW_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory fw-own-checks fw-unit || status=1; \
+	$(MAKE) --no-print-directory fw-trial-final fw-trial-flat || status=1; \
+	$(MAKE) --no-print-directory fw-trial-signoff || status=1; \
 	exit $$status
 
 clean:
