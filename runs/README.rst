@@ -46,13 +46,18 @@ grade_first         38,015  GDS         +28.6     0        +9.5        not kept 
 grade_leaf_slew     38,015  GDS         +42.5     0        +9.3        2         0          not kept
 grade_branch_reach  38,015  GDS         +28.2     0        +9.1        1         0 (0)      19,641
                                         (+34.2)            (+8.8)
+full_width          47,048  GDS         +26.0     0        +9.6        0         0 (0)      34,141
+                                        (+32.2)            (+9.1)
 ==================  ======  ==========  ========  =======  ==========  ========  =========  ========
 
 The three grade runs are the 1.2 GHz grade of release 1.2's design with
 ``clk`` at 833 ps, and their slacks are against that period
 (runs/speed_grade.rst). grade_first failed sign-off's clock slew at TT and
 the own SRAM lead check, grade_leaf_slew the lead check, and
-grade_branch_reach is the layout of release 1.4.
+grade_branch_reach is the layout of release 1.4. full_width is the layout of
+release 1.5, the full-width derivative with sixteen SRAMs in an outline of
+its own (runs/full_width.rst); its first layout, which missed one SRAM lead,
+was not kept.
 
 The trial placements before any of these runs (trial_n8 and trial_n12) are
 in their own record: +43.5 and +48.9 ps of setup slack at placement with

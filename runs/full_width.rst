@@ -205,4 +205,21 @@ taps                    3,779         6,636
 What failed or was not checked
 ------------------------------
 
-OPEN_SECTION
+The first full layout missed the SRAM lead on bank 5's narrow SRAM (23.7 ps
+against 25 ps), which the second layout mends with larger SLVT buffers; its
+lead of 25.2 ps leaves 0.2 ps. The insertion delay of 323.7 ps is 3.7 ps over
+the aim of 320 ps and within the limit. A first sign-off run of the second
+layout failed gatesim on two runs and the record check, because the copy's
+cases were written again by make while the run was reading them; the run
+was repeated on unchanged inputs. A second attempt was stopped by the host's
+memory while three sign-off runs shared it.
+
+The derivative's bench covers read during write in both orderings on one
+macro only in the SRAM unit bench, which sign-off does not run; in the block
+the schedule never reads and writes one address of one macro back to back,
+except on lines of 8 columns in bank 0, so the bench meets every bank
+boundary with reads and writes of neighbouring banks and stalls in every
+position. Its random case keeps to frames of at most 96 columns, in bank 0.
+The frame on the power-on defaults runs its first four rows and 64 beats,
+at power-on and after a core reset. Three mutants of the default draw
+survive, each judged by reasoning, not proved, to change no output.
