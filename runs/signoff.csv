@@ -95,3 +95,20 @@ hyannis_cup_eco_video_range,setup_slack_ns,0.037327
 hyannis_cup_eco_video_range,synth_cells,37901
 hyannis_cup_eco_video_range,timed_endpoints,41854
 hyannis_cup_eco_video_range,wire_length_um,328665
+hyannis_cup_fw,bench_cycles,78198
+hyannis_cup_fw,bench_first_output_ns,9190
+hyannis_cup_fw,bench_last_output_ns,67385
+hyannis_cup_fw,bench_pixels_per_kcycle,2000
+hyannis_cup_fw,cell_area_um2,8794.2
+hyannis_cup_fw,core_area_um2,61700.6
+hyannis_cup_fw,die_area_um2,63924.4
+hyannis_cup_fw,excepted_endpoints,1012
+hyannis_cup_fw,exceptions,18
+hyannis_cup_fw,hold_slack_ns,0.009141
+hyannis_cup_fw,max_delays_ns,15.888
+hyannis_cup_fw,period_ns,0.888
+hyannis_cup_fw,power_mw,117.331
+hyannis_cup_fw,setup_slack_ns,0.032199
+hyannis_cup_fw,synth_cells,47048
+hyannis_cup_fw,timed_endpoints,55168
+hyannis_cup_fw,wire_length_um,568086
