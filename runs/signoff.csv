@@ -1,4 +1,21 @@
 name,figure,value
+cup_fw_trial,bench_cycles,78209
+cup_fw_trial,bench_first_output_ns,9192
+cup_fw_trial,bench_last_output_ns,67387
+cup_fw_trial,bench_pixels_per_kcycle,2000
+cup_fw_trial,cell_area_um2,153.644
+cup_fw_trial,core_area_um2,80409.2
+cup_fw_trial,die_area_um2,82950.3
+cup_fw_trial,excepted_endpoints,16
+cup_fw_trial,exceptions,10
+cup_fw_trial,hold_slack_ns,0.006597
+cup_fw_trial,max_delays_ns,15.888
+cup_fw_trial,period_ns,0.888
+cup_fw_trial,power_mw,118.142
+cup_fw_trial,setup_slack_ns,0.102421
+cup_fw_trial,synth_cells,678
+cup_fw_trial,timed_endpoints,1152
+cup_fw_trial,wire_length_um,8927.15
 cup_pair,bench_cycles,21317
 cup_pair,cell_area_um2,311.779
 cup_pair,core_area_um2,99115.8
