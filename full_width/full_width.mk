@@ -121,3 +121,21 @@ fw-unit: $(FW_DESIGN)
 	$(FW_UNIT_DIR)/sram/Vcup_sram_tb
 	$(MAKE) --no-print-directory xcheck RTL_FILES="$(fw_files)" XCHECK_TB=$(FW_SOURCE)/tb/cup_xcheck_tb.sv \
 	    CHECK_DIR=$(FW_UNIT_DIR)
+
+# The derivative's own checks of its reach fail on faulty copies: a register moved to the far corner for the
+# clock check, and every floorplan fault of the block's self-test with a row run past the reach.
+.PHONY: fw-own-checks-selftest
+FW_SELFTEST_DIR := $(FW_BUILD)/checks/selftest
+FW_FAR_SINK := u_linebuf.u_bank[7].held_luma[74]$$_DFFE_PP_
+
+fw-own-checks-selftest: $(FW_DESIGN)
+	rm -rf $(FW_SELFTEST_DIR) && mkdir -p $(FW_SELFTEST_DIR)
+	python3 scripts/bad_inputs.py far-sink $(FW_BUILD)/flow/14_final.def $(FW_SELFTEST_DIR)/far_sink.def \
+	    --instance '$(FW_FAR_SINK)'
+	if $(fw_flow_make) clock-check CHECK_DEF=$(FW_SELFTEST_DIR)/far_sink.def CHECK_MODES=func CHECK_CORNERS=SS \
+	    CHECK_DIR=$(FW_SELFTEST_DIR) > $(FW_SELFTEST_DIR)/clocks.log 2>&1; then \
+	    echo "clock check passed a sink beyond the reach"; false; fi
+	grep -m1 '^FAIL farthest sink' $(FW_SELFTEST_DIR)/clocks/func_SS.txt
+	FLOW_EXTRA_SETTINGS=$(FW_SETTINGS) python3 scripts/bad_floorplans.py $(FW_BUILD)/flow/9_placed.def \
+	    $(FW_SELFTEST_DIR)/floorplans --reach
+	@echo "fw-own-checks-selftest: every check failed on its faulty input"

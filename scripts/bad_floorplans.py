@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# usage: bad_floorplans.py PLACED_DEF WORK_DIR
+# usage: bad_floorplans.py PLACED_DEF WORK_DIR [--reach]
+# --reach adds the row that runs past the clock reach, for a layout whose settings give one.
 # The broken copies go to WORK_DIR and are never committed, because they are as large as the layout.
 import os
 import re
@@ -27,12 +28,23 @@ def move_clock_pin(text):
     return text[:start] + moved + text[end:], "port edges"
 
 
+def extend_far_row(text):
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;$", text, re.M)
+    lines = re.findall(r"^ROW .*$", text, re.M)
+    far = max(range(len(rows)), key=lambda i: int(rows[i][0]) + int(rows[i][2]) * int(rows[i][3]) + int(rows[i][1]))
+    longer = re.sub(r" DO (\d+) ", lambda m: f" DO {int(m.group(1)) + 400} ", lines[far])
+    return text.replace(lines[far], longer), "clock reach"
+
+
 def main():
     placed, work = sys.argv[1], sys.argv[2]
     os.makedirs(work, exist_ok=True)
     text = open(placed).read()
     missed = 0
-    for mutate in (flip_first_macro, drop_halos, move_clock_pin):
+    mutations = [flip_first_macro, drop_halos, move_clock_pin]
+    if "--reach" in sys.argv[3:]:
+        mutations.append(extend_far_row)
+    for mutate in mutations:
         broken, expected = mutate(text)
         if broken == text:
             print(f"MISS {mutate.__name__}: the DEF has nothing to change")

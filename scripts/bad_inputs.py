@@ -32,6 +32,11 @@ sparse.add_argument("def_file")
 sparse.add_argument("output")
 sparse.add_argument("--x", type=float, default=120.0)
 
+far = commands.add_parser("far-sink", help="a DEF with one register moved to the core's northeast corner")
+far.add_argument("def_file")
+far.add_argument("output")
+far.add_argument("--instance", required=True)
+
 period = commands.add_parser("short-period", help="a copy of the functional SDC with a shorter core clock")
 period.add_argument("sdc")
 period.add_argument("output")
@@ -109,6 +114,15 @@ elif arguments.command == "sparse-spares":
     components = re.sub(r"^(\s*- spare_\S+ \S+ .*?\+ (?:PLACED|FIXED) \( )(\d+) ", move, text[start:end], flags=re.M)
     text = text[:start] + components + text[end:]
     print(f"bad inputs: {moved} spare cells west of x = {arguments.x} um moved east")
+
+elif arguments.command == "far-sink":
+    text = open(arguments.def_file).read()
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    corner = f"( {int(die.group(3)) - 20000} {int(die.group(4)) - 20000} )"
+    name = re.escape(arguments.instance.replace("[", "\\[").replace("]", "\\]"))
+    text = replace_once(text, rf"(^\s*- {name} \S+ .*?\+ (?:PLACED|FIXED) )\( -?\d+ -?\d+ \)", rf"\g<1>{corner}",
+                        arguments.instance)
+    print(f"bad inputs: {arguments.instance} moved to {corner}")
 
 elif arguments.command == "short-period":
     text = replace_once(open(arguments.sdc).read(), r"(create_clock -name clk -period )\d+", rf"\g<1>{arguments.period}",
