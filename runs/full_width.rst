@@ -145,6 +145,14 @@ are in runs/signoff.csv. The kit's DRC deck ran on 135 of the die's 672
 windows, and the 56,820 markers it found lie in the 14 rules that stock
 blocks break too.
 
+The one-copy trial ``cup_fw_trial`` reads the committed views and this run's
+report, and its full runs end SIGNOFF PASS with ``--record`` (28 checks) and
+``--release`` (29), with flat timing passing in both modes
+(integration/layout.rst). The derivative's own run ends SIGNOFF PASS with
+``--release`` too (30 checks). ``make fw-own-checks-selftest`` sees the
+clock check fail on a register moved to the far corner (477.8 um against
+425) and the floorplan check fail on a row run past the reach.
+
 The farthest sink is an interface register of bank 7 in the north row's
 east channel, 424.7 um from the clock pin, and it arrives at 317.0 ps at
 SS. The latest sink is an interface register of bank 4, at 323.7 ps, and
