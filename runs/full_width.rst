@@ -228,7 +228,7 @@ layout failed gatesim on two runs and the record check, because the copy's
 cases were written again by make while the run was reading them; the run
 was repeated on unchanged inputs. A second attempt was stopped by the host's
 memory while three sign-off runs shared it. CI (.ci/run) passed on a fresh
-clone of commit 5153473 with an empty HOME in 13 min 16 s, the derivative's
+clone of commit e56b820 with an empty HOME in 8 min 53 s, the derivative's
 checks running beside the block's.
 
 The derivative's bench covers read during write in both orderings on one
