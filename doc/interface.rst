@@ -118,10 +118,12 @@ for at least 4 ``ring_clk`` cycles, with the clock running, and both must
 be asserted at power-up. Each pin is sampled by a two-stage synchronizer,
 so a domain is in reset from the third edge of its clock after the pin falls
 to the third edge after it rises. Its ports are closed one edge earlier and
-one edge longer: a transfer can still complete at the first two edges after
-the pin falls, and none completes before the fifth edge after the pin
-rises. While the core's ports are closed ``vin_ready`` and ``vout_valid``
-are low. While the ring's ports are closed ``ring_shift`` and
+one edge longer. A transfer can still complete at the first two edges after
+the pin falls on the ring ports and at the first three on the video ports,
+whose ``vin_ready`` and ``vout_valid`` come from the port flops, and none
+completes before the fifth edge after the pin rises. ``vin_ready`` and
+``vout_valid`` are low from the fourth edge after the pin falls until the
+video ports open. While the ring's ports are closed ``ring_shift`` and
 ``ring_commit`` are ignored and the request is low, so ``ring_pending``
 shows only the acknowledge. After reset the core waits for a beat with
 ``vin_sof``.

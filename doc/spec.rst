@@ -335,7 +335,7 @@ otherwise.
 cycle  module              registers that hold beat n or pair n
 =====  ==================  ========================================================
 0      ``cup_input``       none, the beat is accepted at ``vin_*``
-1      ``cup_input``       input skid buffer entry
+1      ``cup_input``       input skid buffer entry (two entries)
 2      ``cup_input``       issue register, after the frame rules and the beat tags
 3      ``cup_linebuf``     bank registers and the middle copy of the beat, macro
                            read or write-back
@@ -381,10 +381,15 @@ Frame boundaries
 When the first beat of the next frame is at the head of the input skid
 buffer by the ``advance`` cycle after the last beat of a frame, and the new
 frame has the same width, the next frame follows directly: its rows 0 and 1
-enter while the old frame's last two output rows leave. Otherwise the old
-frame runs out on its own: the input unit issues two rows of run-out beats
-and then flush beats until the old frame's last pixel has left the
-pipeline, with ``vin_ready`` low. The start-of-frame beat is held meanwhile.
+enter while the old frame's last two output rows leave. At full rate, the
+next frame's first beat must be accepted in the cycle right after the old
+frame's last beat. One idle cycle between them runs the old frame out. When
+the next frame does not follow directly, the old frame runs out on its own:
+the input unit issues two rows of run-out beats and then flush beats up to
+the end of the row in which the 20th of them falls, which carry the old
+frame's last pixel out of the pipeline, with ``vin_ready`` low. The
+start-of-frame beat is held meanwhile. It starts its frame, and takes a
+configuration whose request has reached the core, when the run-out ends.
 Run-out and flush beats are written to the line buffer like any other beat;
 their rows are never used, because the next frame's first rows are clamped.
 A frame whose width differs from the previous one therefore never overlaps
@@ -602,7 +607,9 @@ The 1.2 GHz grade (section Speed grades) runs ``clk`` at 0.833 ns in
 The two clocks are asynchronous. The crossings are the request and
 status bits into the core side, the acknowledge into the ring side (each
 through ``cup_sync``), and the holding register, read by the core only while
-the synchronized request is high and the acknowledge low.
+the synchronized request is high and the acknowledge low. ``ring_clk`` may
+stop in ``func`` at any time, also during a transfer, which then completes
+when it runs again.
 
 Scan is full. Every flop but the synchronizers' first stages is a scan
 flop, eight chains run on ``clk`` and one on ``ring_clk``, and there is no

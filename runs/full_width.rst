@@ -126,7 +126,7 @@ hold slack at FF (sign-off)      +9.0 ps              +9.1 ps
 flow's own slack, SS and FF      +29.4 ps, +8.4 ps    +26.0 ps, +9.6 ps
 insertion delay, SS (own)        281.0 ps             323.7 ps
 skew over every sink, SS (own)   74.8 ps              69.8 ps
-skew of the registers, SS        28.8 ps              30.9 ps
+skew of the registers, SS (own)  32.9 ps              30.9 ps
 skew of the port registers       12.4 ps              9.0 ps
 farthest sink (own)              not measured         424.7 um, 317.0 ps
 least SRAM lead at FF (own)      26.5 ps              25.2 ps (bank 5
