@@ -196,6 +196,18 @@ grade-path-classes: $(FINAL_DEF)
 grade-sram-hold: $(FINAL_DEF)
 	$(grade_make) sram-hold SRAM_HOLD_STAGE=$(SRAM_HOLD_STAGE)
 
+# The ring's mend in metal on the grade's layout, with its own patch of the change, its own checks and its views
+.PHONY: grade-ring-commit grade-ring-commit-views-commit
+GRADE_ECO_ARGS = ECO=ring_commit ECO_PATCHES=eco/ring_commit/patch_1200.txt ECO_CONFIG=signoff/$(GRADE)_eco_ring_commit.toml \
+    ECO_DESIGN_PERIOD=0.833 ECO_BASE_VIEWS=views/$(GRADE) ECO_VIEWS_COMMIT=eco/ring_commit/views_1200 \
+    CHECK_FUNC_SDC=$(GRADE_SDC)
+
+grade-ring-commit: $(FINAL_DEF) $(GRADE_DESIGN)
+	$(grade_make) eco eco-checks eco-views $(GRADE_ECO_ARGS)
+
+grade-ring-commit-views-commit: $(FINAL_DEF) $(GRADE_DESIGN)
+	$(grade_make) eco-views-commit $(GRADE_ECO_ARGS)
+
 # equivalence of the placed netlist with the RTL, with scan held off and its outputs taken away
 EQUIV_DIR := $(BUILD)/equiv
 
@@ -298,7 +310,7 @@ ci: tools-present
 	echo "ci: the derivative's checks"; cat build/ci_fw.log; \
 	exit $$status
 
-ci-block: bench place equiv early floorplan-check pair-ci grade-ci
+ci-block: bench place equiv early floorplan-check pair-ci grade-ci ring-commit-selftest
 
 # The trial's early run reads the block's views, so the block is built to its views first.
 pair-ci: views
@@ -306,28 +318,35 @@ pair-ci: views
 
 # Both levels of both grades and of the full-width derivative are built and signed off, each trial after its
 # block, whose passing run it needs, and each ECO of the release is built on the block's layout and signed off
-# with its own configuration. The own checks, the ECOs, the grade, the derivative and the trials run even when
-# a block's run fails, and any failure fails the target. SIGNOFF_FLAGS passes --record or --release to every run.
-ECOS := trial video_range
+# with its own configuration. Every release carries the ring's mend in metal, so each frozen layout is signed off
+# as built and again with the mend, and each trial reads the mended block's run. The own checks, the ECOs, the
+# grade, the derivative and the trials run even when a block's run fails, and any failure fails the target.
+# SIGNOFF_FLAGS passes --record or --release to every run.
+ECOS := ring_commit trial video_range
 SIGNOFF_FLAGS ?=
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory ring-commit-selftest || status=1; \
 	for eco in $(ECOS); do \
 	    $(MAKE) --no-print-directory eco eco-checks eco-views ECO=$$eco || status=1; \
 	    signoff run signoff/$(TOP)_eco_$$eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory pair-final pair-flat || status=1; \
+	$(MAKE) --no-print-directory pair-final pair-flat pair-design || status=1; \
 	signoff run signoff/cup_pair.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade grade-views || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-ring-commit || status=1; \
+	signoff run signoff/$(GRADE)_eco_ring_commit.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory pair-1200-final pair-1200-flat || status=1; \
 	signoff run signoff/cup_pair_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory fw fw-views || status=1; \
 	signoff run $(FW_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory fw-own-checks fw-unit || status=1; \
+	$(MAKE) --no-print-directory fw-ring-commit || status=1; \
+	signoff run signoff/$(FW)_eco_ring_commit.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory fw-trial-final fw-trial-flat || status=1; \
 	$(MAKE) --no-print-directory fw-trial-signoff || status=1; \
 	exit $$status

@@ -3,9 +3,24 @@
 
 ECO ?=
 ECO_SOURCE ?= eco/$(ECO)
-ECO_PATCH := $(ECO_SOURCE)/patch.txt
-ECO_SOURCE_PATCH := $(wildcard $(ECO_SOURCE)/source.patch)
+
+# Release 1.3 is built on release 1.2's base layers and carries the ring's mend with its own change, so its
+# patches follow the mend's, in both the layout and the sources.
+ECO_CARRIED_video_range := ring_commit
+ECO_CARRIED := $(ECO_CARRIED_$(ECO))
+
+# A layout other than the block's names its own patch of the same change.
+ECO_PATCHES ?= $(foreach eco,$(ECO_CARRIED),eco/$(eco)/patch.txt) $(ECO_SOURCE)/patch.txt
+ECO_SOURCE_PATCH := $(foreach eco,$(ECO_CARRIED),$(wildcard eco/$(eco)/source.patch)) $(wildcard $(ECO_SOURCE)/source.patch)
+ECO_SOURCE_PATCH := $(strip $(ECO_SOURCE_PATCH))
 ECO_RTL_REVISION ?=
+
+# The reference whose sources the fix patches: the work tree, or a derivative's patched copy with its stamp.
+ECO_REFERENCE ?=
+ECO_REFERENCE_STAMP ?=
+
+# A speed grade's fix keeps the grade's clock in its design description.
+ECO_DESIGN_PERIOD ?=
 ECO_BASE_DIR ?= $(BUILD)/flow
 ECO_BASE := $(ECO_BASE_DIR)/14_final
 ECO_DIR ?= $(BUILD)/eco/$(ECO)
@@ -44,7 +59,15 @@ $(ECO_DIR)/final_shift.timing.txt: override FLOW_SDC = $(SHIFT_SDC)
 PNR_CHECKS_eco_final = $(PNR_CHECKS_14_final)
 PNR_CHECKS_eco_shift = $(PNR_CHECKS_14_final)
 
-# patch on the base database
+# patch on the base database, the carried patches first
+ECO_PATCH := $(ECO_DIR)/patch.txt
+
+$(ECO_DIR)/patches.sha256: $(ECO_PATCHES) FORCE
+	$(call eco_stamp,)
+
+$(ECO_PATCH): $(ECO_DIR)/patches.sha256
+	cat $(ECO_PATCHES) > $@
+
 $(ECO_DIR)/apply.sha256: $(ECO_PATCH) $(FLOW_COMMON) flow/eco_apply.tcl FORCE
 	$(call eco_stamp,$(PNR_VERSION),$(ECO_BASE).odb)
 
@@ -60,7 +83,13 @@ ECO_SOURCE_DIRS := rtl tb tests model doc design.json scripts/gen_tables.py
 ECO_SOURCE_DIR := $(ECO_DIR)/source
 ECO_DESIGN := $(if $(ECO_SOURCE_PATCH),$(ECO_DIR)/design.json,design.json)
 
-ifeq ($(ECO_RTL_REVISION),)
+ifneq ($(ECO_REFERENCE),)
+$(ECO_DIR)/source.sha256: $(ECO_SOURCE_PATCH) scripts/eco_design.py FORCE
+	@test -s $(ECO_REFERENCE_STAMP) || { echo "$@: no $(ECO_REFERENCE_STAMP), build $(ECO_REFERENCE) first"; exit 1; }
+	$(call eco_stamp,,$(ECO_REFERENCE_STAMP))
+
+eco_copy_source = tar -c -C $(ECO_REFERENCE) . | tar -x -C $(ECO_SOURCE_DIR)
+else ifeq ($(ECO_RTL_REVISION),)
 $(ECO_DIR)/source.sha256: $(shell git ls-files $(ECO_SOURCE_DIRS)) $(ECO_SOURCE_PATCH) \
     scripts/eco_design.py FORCE
 	$(call eco_stamp,)
@@ -76,17 +105,21 @@ endif
 $(ECO_SOURCE_DIR)/design.json: $(ECO_DIR)/source.sha256
 	rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR)
 	$(eco_copy_source)
-	$(if $(ECO_SOURCE_PATCH),patch -s -d $(ECO_SOURCE_DIR) -p1 -i $(abspath $(ECO_SOURCE_PATCH)))
+	for patch in $(abspath $(ECO_SOURCE_PATCH)); do patch -s -d $(ECO_SOURCE_DIR) -p1 -i $$patch; done
 	$(if $(ECO_SOURCE_PATCH),cd $(ECO_SOURCE_DIR) && python3 tests/gen_cases.py && python3 tests/gen_defaults.py)
 	touch $@
 
-$(ECO_DIR)/design.json: $(ECO_SOURCE_DIR)/design.json scripts/eco_design.py
+$(ECO_DIR)/design.json: $(ECO_SOURCE_DIR)/design.json scripts/eco_design.py scripts/grade_design.py
 	python3 scripts/eco_design.py $(ECO_SOURCE_DIR) $@
+	$(if $(ECO_DESIGN_PERIOD),python3 scripts/grade_design.py $@ $(ECO_DESIGN_PERIOD) $(FUNC_SDC) $@)
 
 # A fix of the function is proved against a synthesis of its own RTL, and a neutral one against the release's.
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(if $(ECO_SOURCE_PATCH),$(ECO_SYNTH_DIR)/$(TOP).v,$(SYNTH_NETLIST))
 
+ECO_SYNTH_STAGES := $(ECO_SYNTH_DIR)/stages
+
+ifeq ($(ECO_CARRIED),)
 $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DIR)/source.sha256 $(SDC_FILES) $(TOOLS_DIR)/synth.tcl FORCE
 	$(call eco_stamp,$(SYNTH_VERSION))
 
@@ -94,6 +127,25 @@ $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha256 $(ECO_SOURCE_DIR)/desi
 	rm -rf $(ECO_SYNTH_DIR)/stages && mkdir -p $(ECO_SYNTH_DIR)
 	$(call synthesize,$(TOP),$(FUNC_SDC),$(ECO_SYNTH_DIR),$$(python3 scripts/eco_design.py --files $(ECO_SOURCE_DIR)))
 	cat $(ECO_SYNTH_DIR)/counts.rpt
+else
+# A fresh synthesis of sources with a carried fix restructures logic that the layout keeps as its base synthesis
+# built it, so far that sign-off's equiv check leaves registers undecided. The fix's netlist is therefore the
+# synthesis of its sources without the carried fixes, each carried fix then made in it as the same change that
+# the layout takes, and eco-synth-equiv proves that netlist against the copy's RTL with every fix.
+ECO_FROZEN_DIR := $(BUILD)/eco/$(ECO)_frozen
+ECO_SYNTH_STAGES := $(ECO_FROZEN_DIR)/synth/stages
+ECO_NETLIST_SCRIPTS := $(foreach eco,$(ECO_CARRIED),eco/$(eco)/netlist.py)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_NETLIST_SCRIPTS) FORCE
+	$(MAKE) --no-print-directory $(ECO_FROZEN_DIR)/synth/$(TOP).v ECO=$(ECO) ECO_CARRIED= ECO_DIR=$(ECO_FROZEN_DIR)
+	$(call eco_stamp,,$(ECO_FROZEN_DIR)/synth/$(TOP).v)
+
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha256 $(ECO_SOURCE_DIR)/design.json
+	mkdir -p $(ECO_SYNTH_DIR)
+	cp $(ECO_FROZEN_DIR)/synth/$(TOP).v $@.carried
+	for script in $(ECO_NETLIST_SCRIPTS); do python3 $$script $@.carried $@.next && mv $@.next $@.carried; done
+	mv $@.carried $@
+endif
 
 eco-source: $(ECO_DESIGN) $(ECO_SYNTH_NETLIST)
 
@@ -104,7 +156,7 @@ ECO_SYNTH_EQUIV_DIR := $(ECO_DIR)/synth_equiv
 $(ECO_SYNTH_EQUIV_DIR)/passed: $(ECO_SYNTH_NETLIST) $(ECO_SOURCE_DIR)/design.json
 	rm -rf $(ECO_SYNTH_EQUIV_DIR) && mkdir -p $(ECO_SYNTH_EQUIV_DIR)/ref
 	$(call write_reference,$(TOP),$(ECO_SYNTH_EQUIV_DIR)/ref,,$$(python3 scripts/eco_design.py --files $(ECO_SOURCE_DIR)))
-	($(call prove_equivalence,$(TOP),$(ECO_SYNTH_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_SYNTH_EQUIV_DIR),clk ring_clk,,)) \
+	($(call prove_equivalence,$(TOP),$(ECO_SYNTH_NETLIST),$(ECO_SYNTH_STAGES),$(ECO_SYNTH_EQUIV_DIR),clk ring_clk,,)) \
 	    | tee $(ECO_SYNTH_EQUIV_DIR)/proof.log
 	grep -q "Verdict: EQUIVALENT (exit 0)" $(ECO_SYNTH_EQUIV_DIR)/proof.log
 	touch $@
@@ -124,13 +176,13 @@ eco-synth-equiv-selftest: $(ECO_SOURCE_DIR)/design.json $(SYNTH_NETLIST)
 # The patched layout is proved before it is routed by sign-off's own equivalence checks, against the netlist of
 # the fix's configuration and against the RTL. The equivalence checker gave no answer on final netlists, whose
 # gate clones of the clock tree it does not relate to the RTL, so sign-off's checks take its place here.
-ECO_CONFIG := signoff/$(TOP)_eco_$(ECO).toml
-ECO_PROOF_DIR := build/signoff/$(TOP)_eco_$(ECO).patched
+ECO_CONFIG ?= signoff/$(TOP)_eco_$(ECO).toml
+ECO_PROOF_DIR := build/signoff/$(basename $(notdir $(ECO_CONFIG))).patched
 ECO_SIGNOFF_VERSION = $(shell signoff --version)
 
 # The proof is keyed on the copy's RTL alone, so that a change of the fix's bench or documents does not repeat it.
 # The fix's synthesis is hashed into the stamp, so it is built first.
-$(ECO_DIR)/equiv.sha256: $(ECO_DIR)/patched.def $(ECO_SOURCE_DIR)/design.json $(ECO_CONFIG) signoff/$(TOP).common.toml \
+$(ECO_DIR)/equiv.sha256: $(ECO_DIR)/patched.def $(ECO_SOURCE_DIR)/design.json $(ECO_CONFIG) signoff/hyannis_cup.common.toml \
     FORCE | $(ECO_SYNTH_NETLIST)
 	@test -f $(ECO_CONFIG) || { echo "no sign-off configuration $(ECO_CONFIG) for the fix"; exit 1; }
 	$(call eco_stamp,$(ECO_SIGNOFF_VERSION),$(ECO_SYNTH_NETLIST) $$(python3 scripts/eco_design.py --files $(ECO_SOURCE_DIR)))
@@ -212,16 +264,17 @@ eco: $(ECO_DIR)/run_times.txt
 
 eco-equiv: $(ECO_DIR)/equiv/passed
 
-# The own clock check and the scan-shift simulation on the patched layout, and for a fix of the function the
-# proof of its synthesis against its RTL. A fix changes no chain, so the chains are those of the base.
+# Every own check on the patched layout, with the copy's RTL and benches, and for a fix of the function the
+# proof of its synthesis against its RTL and the copy's unit benches. A fix changes no chain, so the chains are
+# those of the base.
 eco-checks: $(ECO_DIR)/run_times.txt
 	status=0; \
 	$(if $(ECO_SOURCE_PATCH),$(MAKE) --no-print-directory eco-synth-equiv || status=1;) \
 	$(if $(ECO_SOURCE_PATCH),$(MAKE) --no-print-directory eco-unit || status=1;) \
-	$(MAKE) --no-print-directory clock-check CHECK_DEF=$(ECO_DIR)/final.def CHECK_SPEF=$(ECO_DIR)/final.spef \
-	    CHECK_DIR=$(ECO_DIR)/checks || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_CHAINS=$(ECO_BASE_DIR)/scan_chains.txt \
-	    CHECK_DIR=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_DEF=$(ECO_DIR)/final.def CHECK_SPEF=$(ECO_DIR)/final.spef \
+	    SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_CHAINS=$(ECO_BASE_DIR)/scan_chains.txt CHECK_DIR=$(ECO_DIR)/checks \
+	    RTL_FILES="$(ECO_RTL_FILES)" SCAN_TB=$(ECO_SOURCE_DIR)/tb/cup_scan_tb.sv \
+	    XCHECK_TB=$(ECO_SOURCE_DIR)/tb/cup_xcheck_tb.sv || status=1; \
 	exit $$status
 
 # The copy's model self-test, unit benches and four-state check, since its RTL and benches differ from the
@@ -315,3 +368,20 @@ eco-selftest:
 
 endif
 include eco/views.mk
+
+# The ring bench of the mend's copy must fail on the commit rule of the frozen RTL, at the edge after the
+# acknowledge falls and with the commit held high.
+.PHONY: ring-commit-selftest
+RING_COMMIT_SOURCE := $(BUILD)/eco/ring_commit/source
+RING_COMMIT_SELFTEST_DIR := $(BUILD)/eco/ring_commit_selftest
+
+ring-commit-selftest:
+	$(MAKE) --no-print-directory $(RING_COMMIT_SOURCE)/design.json ECO=ring_commit
+	rm -rf $(RING_COMMIT_SELFTEST_DIR) && mkdir -p $(RING_COMMIT_SELFTEST_DIR)/source
+	tar -c -C $(RING_COMMIT_SOURCE) . | tar -x -C $(RING_COMMIT_SELFTEST_DIR)/source
+	cp rtl/cup_ring.sv $(RING_COMMIT_SELFTEST_DIR)/source/rtl/cup_ring.sv
+	if $(RING_COMMIT_SELFTEST_DIR)/source/tests/unit/run.sh $(RING_COMMIT_SELFTEST_DIR)/unit ring \
+	    > $(RING_COMMIT_SELFTEST_DIR)/run.log 2>&1; then echo "ring-commit-selftest: the ring bench passed the frozen commit rule"; false; fi
+	grep -m1 "commit at edge [0-9]* of a handshake's end ignored while ring_pending reads high" $(RING_COMMIT_SELFTEST_DIR)/unit/ring.log
+	grep -m1 "held commit taken first at edge [0-9]*, where ring_pending reads low" $(RING_COMMIT_SELFTEST_DIR)/unit/ring.log
+	@echo "ring-commit-selftest: the ring bench fails on the frozen commit rule"

@@ -5,14 +5,16 @@ FW_BUILD := build/$(FW)
 FW_SOURCE := $(FW_BUILD)/source
 FW_DESIGN := $(FW_BUILD)/design.json
 FW_PATCHES := full_width/rtl.patch full_width/bench.patch
-FW_BASE_SOURCE := $(BUILD)/eco/video_range/source
+FW_BASE_DIR := $(BUILD)/eco/video_range_frozen
+FW_BASE_SOURCE := $(FW_BASE_DIR)/source
 
 .PHONY: fw-source fw-synth
 
-# The copy of release 1.3's sources is made by the ECO's own rule, and its stamp keys this one.
+# The copy of release 1.3's sources is made by the ECO's own rule, as they were when the derivative's layout was
+# frozen: without the ring's mend, which the derivative takes in metal. Its stamp keys this one.
 $(FW_BUILD)/source.sha256: $(FW_PATCHES) scripts/eco_design.py FORCE
-	$(MAKE) --no-print-directory $(FW_BASE_SOURCE)/design.json ECO=video_range
-	$(call eco_stamp,,$(BUILD)/eco/video_range/source.sha256)
+	$(MAKE) --no-print-directory $(FW_BASE_SOURCE)/design.json ECO=video_range ECO_CARRIED= ECO_DIR=$(FW_BASE_DIR)
+	$(call eco_stamp,,$(FW_BASE_DIR)/source.sha256)
 
 $(FW_SOURCE)/design.json: $(FW_BUILD)/source.sha256
 	rm -rf $(FW_SOURCE) && mkdir -p $(FW_SOURCE)
@@ -139,3 +141,15 @@ fw-own-checks-selftest: $(FW_DESIGN)
 	FLOW_EXTRA_SETTINGS=$(FW_SETTINGS) python3 scripts/bad_floorplans.py $(FW_BUILD)/flow/9_placed.def \
 	    $(FW_SELFTEST_DIR)/floorplans --reach
 	@echo "fw-own-checks-selftest: every check failed on its faulty input"
+
+# The ring's mend in metal on the derivative's layout, with its own patch of the change, the derivative's
+# sources with the mend, its own checks and its views
+.PHONY: fw-ring-commit fw-ring-commit-views-commit
+FW_ECO_ARGS = ECO=ring_commit ECO_PATCHES=eco/ring_commit/patch_fw.txt ECO_REFERENCE=$(FW_SOURCE) \
+    ECO_REFERENCE_STAMP=$(FW_BUILD)/source.sha256 ECO_BASE_VIEWS=views/$(FW) ECO_VIEWS_COMMIT=eco/ring_commit/views_fw
+
+fw-ring-commit: $(FW_DESIGN)
+	$(fw_flow_make) eco eco-checks eco-views $(FW_ECO_ARGS)
+
+fw-ring-commit-views-commit: $(FW_DESIGN)
+	$(fw_flow_make) eco-views-commit $(FW_ECO_ARGS)

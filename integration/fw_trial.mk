@@ -10,13 +10,15 @@ FW_TRIAL_SDC_DIR := integration/fw_trial/constraints
 
 # The derivative's views are read where they lie and never built from here, as cup_pair reads the block's.
 # LEF and Liberty are the committed ones once the repository holds them, and sign-off is told where they are.
+# The copy is the derivative with the ring's mend, whose description is that of the fix's patched copy.
 FW_TRIAL_BLOCK := hyannis_cup_fw
-FW_TRIAL_BLOCK_DESIGN ?= build/$(FW_TRIAL_BLOCK)/design.json
-FW_TRIAL_VIEWS ?= $(if $(wildcard views/$(FW_TRIAL_BLOCK)/$(FW_TRIAL_BLOCK).lef),views/$(FW_TRIAL_BLOCK),build/$(FW_TRIAL_BLOCK)/flow/views)
-FW_TRIAL_BLOCK_BUILD ?= build/$(FW_TRIAL_BLOCK)/flow/views
-FW_TRIAL_BLOCK_CONFIG ?= signoff/$(FW_TRIAL_BLOCK).toml
-FW_TRIAL_SIGNOFF_VARS := $(if $(filter views/$(FW_TRIAL_BLOCK),$(FW_TRIAL_VIEWS)),,-D fw_views=$(FW_TRIAL_VIEWS)) \
-    $(if $(filter build/$(FW_TRIAL_BLOCK)/flow/views,$(FW_TRIAL_BLOCK_BUILD)),,-D fw_build=$(FW_TRIAL_BLOCK_BUILD))
+FW_TRIAL_RELEASE := build/$(FW_TRIAL_BLOCK)/eco/ring_commit
+FW_TRIAL_BLOCK_DESIGN ?= $(FW_TRIAL_RELEASE)/design.json
+FW_TRIAL_VIEWS ?= $(if $(wildcard eco/ring_commit/views_fw/$(FW_TRIAL_BLOCK).lef),eco/ring_commit/views_fw,$(FW_TRIAL_RELEASE)/views)
+FW_TRIAL_BLOCK_BUILD ?= $(FW_TRIAL_RELEASE)/views
+FW_TRIAL_BLOCK_CONFIG ?= signoff/$(FW_TRIAL_BLOCK)_eco_ring_commit.toml
+FW_TRIAL_SIGNOFF_VARS := $(if $(filter eco/ring_commit/views_fw,$(FW_TRIAL_VIEWS)),,-D fw_views=$(FW_TRIAL_VIEWS)) \
+    $(if $(filter $(FW_TRIAL_RELEASE)/views,$(FW_TRIAL_BLOCK_BUILD)),,-D fw_build=$(FW_TRIAL_BLOCK_BUILD))
 
 fw_trial_make = $(MAKE) --no-print-directory PAIR=$(FW_TRIAL) PAIR_BUILD=$(FW_TRIAL_BUILD) PAIR_CONFIG=$(FW_TRIAL_CONFIG) \
     PAIR_DESIGN=$(FW_TRIAL_DESIGN) PAIR_SDC_FILES="$(wildcard $(FW_TRIAL_SDC_DIR)/*.sdc)" \
@@ -30,8 +32,9 @@ fw_trial_make = $(MAKE) --no-print-directory PAIR=$(FW_TRIAL) PAIR_BUILD=$(FW_TR
 FW_TRIAL_BLOCK_FILES = $(FW_TRIAL_BLOCK_DESIGN) \
     $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FW_TRIAL_BLOCK_DESIGN)"))["bench"]["files"]))' 2> /dev/null)
 
-$(FW_TRIAL_BUILD)/design.sha256: integration/fw_trial/design.json integration/scripts/trial_design.py FORCE
-	@test -s $(FW_TRIAL_BLOCK_DESIGN) || { echo "$@: no $(FW_TRIAL_BLOCK_DESIGN), make fw-source first"; exit 1; }
+$(FW_TRIAL_BUILD)/design.sha256: integration/fw_trial/design.json integration/scripts/trial_design.py $(FW_DESIGN) FORCE
+	$(fw_flow_make) $(FW_TRIAL_BLOCK_DESIGN) $(FW_ECO_ARGS)
+	@test -s $(FW_TRIAL_BLOCK_DESIGN) || { echo "$@: no $(FW_TRIAL_BLOCK_DESIGN)"; exit 1; }
 	$(call pair_stamp,,$(FW_TRIAL_BLOCK_FILES))
 
 $(FW_TRIAL_DESIGN): $(FW_TRIAL_BUILD)/design.sha256

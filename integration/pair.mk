@@ -1,7 +1,7 @@
 # integration trial cup_pair
 include $(TOOLS_DIR)/pair.mk
 
-.PHONY: pair-synth pair-place pair-final pair-early pair-flat pair-flat-selftest pair-clean
+.PHONY: pair-synth pair-place pair-final pair-design pair-early pair-flat pair-flat-selftest pair-clean
 
 PAIR := cup_pair
 PAIR_BUILD := build/pair
@@ -19,8 +19,8 @@ PAIR_FLAT_COPIES := u_stripe0 u_input0 u_output0 u_stripe1 u_input1 u_output1
 
 # The block's views are read where they lie and never built from here. LEF and Liberty are the committed
 # ones once the repository holds them; the layout, netlist and parasitics are those of the block's build.
-PAIR_VIEWS ?= $(if $(wildcard views/hyannis_cup.lef),views,build/hyannis_cup/flow/views)
-PAIR_BLOCK_BUILD := build/hyannis_cup/flow/views
+PAIR_VIEWS ?= $(if $(wildcard eco/ring_commit/views/hyannis_cup.lef),eco/ring_commit/views,build/hyannis_cup/eco/ring_commit/views)
+PAIR_BLOCK_BUILD ?= build/hyannis_cup/eco/ring_commit/views
 PAIR_BLOCK_SLOW_LIB := $(PAIR_VIEWS)/$(PAIR_BLOCK)_slow.lib
 PAIR_BLOCK_FAST_LIB := $(PAIR_VIEWS)/$(PAIR_BLOCK)_fast.lib
 PAIR_BLOCK_LIBS := $(PAIR_BLOCK_SLOW_LIB) $(PAIR_VIEWS)/$(PAIR_BLOCK)_typical.lib $(PAIR_BLOCK_FAST_LIB)
@@ -105,10 +105,23 @@ $(PAIR_FINAL_GDS): $(PAIR_FLOW)/gds.sha256
 
 pair-final: $(PAIR_FINAL_DEF) $(PAIR_FINAL_GDS)
 
+# The trial's sign-off simulates the released block, the base's RTL with the ring's mend, as its sign-off run
+# reads it. Synthesis and layout take the block as its Liberty cell, so they read the trial's own description.
+PAIR_RELEASE_DESIGN := build/hyannis_cup/eco/ring_commit/design.json
+PAIR_SIGNOFF_DESIGN := build/pair/design.json
+
+$(PAIR_RELEASE_DESIGN): FORCE
+	$(MAKE) --no-print-directory $@ ECO=ring_commit
+
+$(PAIR_SIGNOFF_DESIGN): integration/design.json integration/scripts/pair_design.py $(PAIR_RELEASE_DESIGN)
+	python3 integration/scripts/pair_design.py integration/design.json $(PAIR_RELEASE_DESIGN) $@
+
+pair-design: $(PAIR_SIGNOFF_DESIGN)
+
 # constraints and taps of the placed trial; PAIR_SIGNOFF_VARS gives a trial's -D settings
 PAIR_SIGNOFF_VARS ?=
 
-pair-early: $(PAIR_PLACE_DEF) $(PAIR_BLOCK_LEF)
+pair-early: $(PAIR_PLACE_DEF) $(PAIR_BLOCK_LEF) $(if $(filter signoff/cup_pair.toml,$(PAIR_CONFIG)),$(PAIR_SIGNOFF_DESIGN))
 	signoff run $(PAIR_CONFIG) -j $(PAIR_THREADS) $(PAIR_SIGNOFF_VARS) --early $(PAIR_PLACE_DEF)
 
 # Flat timing, in each mode and corner first with the copies as their Liberty views and then flat, with
@@ -166,10 +179,10 @@ pair-flat-selftest: $(PAIR_FLOW)/13_final.v $(PAIR_FLOW)/13_final_SS.spef integr
 PAIR_FLAT_IR_DIR := $(PAIR_BUILD)/flat_ir
 PAIR_FLAT_IR_DEF := $(PAIR_FLAT_IR_DIR)/$(PAIR)_flat.def
 PAIR_BLOCK_DESIGN := hyannis_cup
-PAIR_BLOCK_DEF := build/hyannis_cup/flow/14_final.def
-PAIR_BLOCK_CONFIG := signoff/hyannis_cup.toml
+PAIR_BLOCK_DEF := build/hyannis_cup/eco/ring_commit/final.def
+PAIR_BLOCK_CONFIG := signoff/hyannis_cup_eco_ring_commit.toml
 PAIR_TOP_SIGNOFF := build/signoff/$(PAIR)
-PAIR_BLOCK_SIGNOFF := build/signoff/hyannis_cup
+PAIR_BLOCK_SIGNOFF := build/signoff/hyannis_cup_eco_ring_commit
 PAIR_TOP_POWER := $(PAIR_TOP_SIGNOFF)/power/instances.tsv
 PAIR_BLOCK_POWER := $(PAIR_BLOCK_SIGNOFF)/power/instances.tsv
 PAIR_FLAT_IR_SCRIPTS := integration/scripts/flat_power_grid.py integration/scripts/flat_power_grid.tcl
@@ -206,13 +219,21 @@ pair-flat-ir-block: $(PAIR_FLAT_IR_SCRIPTS)
 PAIR_GRADE_BUILD := build/pair_1200
 PAIR_GRADE_DESIGN := $(PAIR_GRADE_BUILD)/design.json
 pair_grade_make = $(MAKE) --no-print-directory PAIR_BUILD=$(PAIR_GRADE_BUILD) PAIR_CONFIG=signoff/cup_pair_1200.toml \
-    PAIR_FUNC_SDC=integration/constraints/func_1200.sdc PAIR_VIEWS=views/$(GRADE) PAIR_BLOCK_BUILD=$(GRADE_BUILD)/flow/views
+    PAIR_FUNC_SDC=integration/constraints/func_1200.sdc PAIR_VIEWS=eco/ring_commit/views_1200 \
+    PAIR_BLOCK_BUILD=$(GRADE_BUILD)/eco/ring_commit/views
 
 .PHONY: pair-1200-final pair-1200-flat pair-1200-early
 
-$(PAIR_GRADE_DESIGN): integration/design.json integration/constraints/func_1200.sdc scripts/grade_design.py
+PAIR_GRADE_RELEASE_DESIGN := $(GRADE_BUILD)/eco/ring_commit/design.json
+
+$(PAIR_GRADE_RELEASE_DESIGN): FORCE
+	$(grade_make) $@ $(GRADE_ECO_ARGS)
+
+$(PAIR_GRADE_DESIGN): integration/design.json integration/constraints/func_1200.sdc scripts/grade_design.py \
+    integration/scripts/pair_design.py $(PAIR_GRADE_RELEASE_DESIGN)
 	@mkdir -p $(@D)
-	python3 scripts/grade_design.py integration/design.json 0.833 integration/constraints/func_1200.sdc $@
+	python3 integration/scripts/pair_design.py integration/design.json $(PAIR_GRADE_RELEASE_DESIGN) $@
+	python3 scripts/grade_design.py $@ 0.833 integration/constraints/func_1200.sdc $@
 
 pair-1200-final: $(PAIR_GRADE_DESIGN)
 	$(pair_grade_make) pair-final

@@ -1,11 +1,11 @@
 include = "signoff/cup_fw_trial.limits.toml"
 design = "build/fw_trial/design.json"
 
-# The derivative's LEF and Liberty are read as committed, its layout from its build. Until the views are
-# committed, make passes -D fw_views=build/hyannis_cup_fw/flow/views.
+# The copy is the derivative with the ring's mend. Its LEF and Liberty are read as committed, its layout from its
+# build. Until the views are committed, make passes -D fw_views=build/hyannis_cup_fw/eco/ring_commit/views.
 [vars]
-fw_views = "views/hyannis_cup_fw"
-fw_build = "build/hyannis_cup_fw/flow/views"
+fw_views = "eco/ring_commit/views_fw"
+fw_build = "build/hyannis_cup_fw/eco/ring_commit/views"
 
 [files]
 synth = "build/fw_trial/synth/cup_fw_trial.v"
@@ -76,7 +76,7 @@ name = "hyannis_cup_fw"
 lef = "$fw_views/hyannis_cup_fw.lef"
 gds = "$fw_build/hyannis_cup_fw.gds"
 lib = { SS = "$fw_views/hyannis_cup_fw_slow.lib", TT = "$fw_views/hyannis_cup_fw_typical.lib", FF = "$fw_views/hyannis_cup_fw_fast.lib" }
-report = "build/signoff/hyannis_cup_fw/report.json"
+report = "build/signoff/hyannis_cup_fw_eco_ring_commit/report.json"
 
 [[macro]]
 name = "fakeram7_256x256"

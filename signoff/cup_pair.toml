@@ -1,5 +1,5 @@
 include = "signoff/cup_pair.limits.toml"
-design = "integration/design.json"
+design = "build/pair/design.json"
 
 [files]
 synth = "build/pair/synth/cup_pair.v"
@@ -83,11 +83,13 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# The copies are release 1.2 with the ring's mend, so the levels check reads that fix's block run.
 [[macro]]
 name = "hyannis_cup"
-lef = "views/hyannis_cup.lef"
-gds = "build/hyannis_cup/flow/views/hyannis_cup.gds"
-lib = { SS = "views/hyannis_cup_slow.lib", TT = "views/hyannis_cup_typical.lib", FF = "views/hyannis_cup_fast.lib" }
+lef = "eco/ring_commit/views/hyannis_cup.lef"
+gds = "build/hyannis_cup/eco/ring_commit/views/hyannis_cup.gds"
+lib = { SS = "eco/ring_commit/views/hyannis_cup_slow.lib", TT = "eco/ring_commit/views/hyannis_cup_typical.lib", FF = "eco/ring_commit/views/hyannis_cup_fast.lib" }
+report = "build/signoff/hyannis_cup_eco_ring_commit/report.json"
 
 [[macro]]
 name = "fakeram7_256x256"

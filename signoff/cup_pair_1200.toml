@@ -85,13 +85,14 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
-# Both grades are the macro hyannis_cup, so the levels check is pointed at the grade's own block run.
+# Both grades are the macro hyannis_cup, so the levels check is pointed at the block run of the grade with the
+# ring's mend.
 [[macro]]
 name = "hyannis_cup"
-lef = "views/hyannis_cup_1200/hyannis_cup.lef"
-gds = "build/hyannis_cup_1200/flow/views/hyannis_cup.gds"
-lib = { SS = "views/hyannis_cup_1200/hyannis_cup_slow.lib", TT = "views/hyannis_cup_1200/hyannis_cup_typical.lib", FF = "views/hyannis_cup_1200/hyannis_cup_fast.lib" }
-report = "build/signoff/hyannis_cup_1200/report.json"
+lef = "eco/ring_commit/views_1200/hyannis_cup.lef"
+gds = "build/hyannis_cup_1200/eco/ring_commit/views/hyannis_cup.gds"
+lib = { SS = "eco/ring_commit/views_1200/hyannis_cup_slow.lib", TT = "eco/ring_commit/views_1200/hyannis_cup_typical.lib", FF = "eco/ring_commit/views_1200/hyannis_cup_fast.lib" }
+report = "build/signoff/hyannis_cup_1200_eco_ring_commit/report.json"
 
 [[macro]]
 name = "fakeram7_256x256"
