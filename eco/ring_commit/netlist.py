@@ -28,8 +28,12 @@ def main():
         sys.exit(f"netlist: {source} already holds {NET}")
     text = text.replace("(ring_commit)", f"({NET})")
 
-    gate = (f"  wire {NET};\n"
-            f"  {GATE} eco_ring_commit_gate (\n"
+    # the net is declared with the netlist's own wires, ahead of its first use
+    first_wire = text.find("\n  wire ")
+    if first_wire < 0:
+        sys.exit(f"netlist: {source} declares no wire")
+    text = text[:first_wire] + f"\n  wire {NET};" + text[first_wire:]
+    gate = (f"  {GATE} eco_ring_commit_gate (\n"
             f"    .A(ring_commit),\n"
             f"    .B({inverted.group(1).strip()}),\n"
             f"    .Y({NET})\n"
