@@ -110,8 +110,11 @@ pair-final: $(PAIR_FINAL_DEF) $(PAIR_FINAL_GDS)
 PAIR_RELEASE_DESIGN := build/hyannis_cup/eco/ring_commit/design.json
 PAIR_SIGNOFF_DESIGN := build/pair/design.json
 
+# Under an ECO the fix's own rules make these descriptions.
+ifeq ($(ECO),)
 $(PAIR_RELEASE_DESIGN): FORCE
 	$(MAKE) --no-print-directory $@ ECO=ring_commit
+endif
 
 $(PAIR_SIGNOFF_DESIGN): integration/design.json integration/scripts/pair_design.py $(PAIR_RELEASE_DESIGN)
 	python3 integration/scripts/pair_design.py integration/design.json $(PAIR_RELEASE_DESIGN) $@
@@ -226,8 +229,10 @@ pair_grade_make = $(MAKE) --no-print-directory PAIR_BUILD=$(PAIR_GRADE_BUILD) PA
 
 PAIR_GRADE_RELEASE_DESIGN := $(GRADE_BUILD)/eco/ring_commit/design.json
 
+ifeq ($(ECO),)
 $(PAIR_GRADE_RELEASE_DESIGN): FORCE
 	$(grade_make) $@ $(GRADE_ECO_ARGS)
+endif
 
 $(PAIR_GRADE_DESIGN): integration/design.json integration/constraints/func_1200.sdc scripts/grade_design.py \
     integration/scripts/pair_design.py $(PAIR_GRADE_RELEASE_DESIGN)
