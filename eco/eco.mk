@@ -109,9 +109,11 @@ $(ECO_SOURCE_DIR)/design.json: $(ECO_DIR)/source.sha256
 	$(if $(ECO_SOURCE_PATCH),cd $(ECO_SOURCE_DIR) && python3 tests/gen_cases.py && python3 tests/gen_defaults.py)
 	touch $@
 
+# written only when its text changes, since the proofs that read it are keyed on its date
 $(ECO_DIR)/design.json: $(ECO_SOURCE_DIR)/design.json scripts/eco_design.py scripts/grade_design.py
-	python3 scripts/eco_design.py $(ECO_SOURCE_DIR) $@
-	$(if $(ECO_DESIGN_PERIOD),python3 scripts/grade_design.py $@ $(ECO_DESIGN_PERIOD) $(FUNC_SDC) $@)
+	python3 scripts/eco_design.py $(ECO_SOURCE_DIR) $@.new
+	$(if $(ECO_DESIGN_PERIOD),python3 scripts/grade_design.py $@.new $(ECO_DESIGN_PERIOD) $(FUNC_SDC) $@.new)
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A fix of the function is proved against a synthesis of its own RTL, and a neutral one against the release's.
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -119,11 +121,13 @@ ECO_SYNTH_NETLIST := $(if $(ECO_SOURCE_PATCH),$(ECO_SYNTH_DIR)/$(TOP).v,$(SYNTH_
 
 ECO_SYNTH_STAGES := $(ECO_SYNTH_DIR)/stages
 
+# The synthesis is keyed on the copy's RTL alone, so that a change of its documents or benches does not repeat it
+# or the proofs after it.
 ifeq ($(ECO_CARRIED),)
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DIR)/source.sha256 $(SDC_FILES) $(TOOLS_DIR)/synth.tcl FORCE
-	$(call eco_stamp,$(SYNTH_VERSION))
+$(ECO_SYNTH_DIR)/inputs.sha256: $(SDC_FILES) $(TOOLS_DIR)/synth.tcl FORCE | $(ECO_SOURCE_DIR)/design.json
+	$(call eco_stamp,$(SYNTH_VERSION),$$(python3 scripts/eco_design.py --files $(ECO_SOURCE_DIR)))
 
-$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha256 $(ECO_SOURCE_DIR)/design.json
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha256 | $(ECO_SOURCE_DIR)/design.json
 	rm -rf $(ECO_SYNTH_DIR)/stages && mkdir -p $(ECO_SYNTH_DIR)
 	$(call synthesize,$(TOP),$(FUNC_SDC),$(ECO_SYNTH_DIR),$$(python3 scripts/eco_design.py --files $(ECO_SOURCE_DIR)))
 	cat $(ECO_SYNTH_DIR)/counts.rpt
@@ -140,7 +144,7 @@ $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_NETLIST_SCRIPTS) FORCE
 	$(MAKE) --no-print-directory $(ECO_FROZEN_DIR)/synth/$(TOP).v ECO=$(ECO) ECO_CARRIED= ECO_DIR=$(ECO_FROZEN_DIR)
 	$(call eco_stamp,,$(ECO_FROZEN_DIR)/synth/$(TOP).v)
 
-$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha256 $(ECO_SOURCE_DIR)/design.json
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha256 | $(ECO_SOURCE_DIR)/design.json
 	mkdir -p $(ECO_SYNTH_DIR)
 	cp $(ECO_FROZEN_DIR)/synth/$(TOP).v $@.carried
 	for script in $(ECO_NETLIST_SCRIPTS); do python3 $$script $@.carried $@.next && mv $@.next $@.carried; done
@@ -153,7 +157,10 @@ eco-source: $(ECO_DESIGN) $(ECO_SYNTH_NETLIST)
 # reaches the RTL in full, also where sign-off's rtl check rests on random runs.
 ECO_SYNTH_EQUIV_DIR := $(ECO_DIR)/synth_equiv
 
-$(ECO_SYNTH_EQUIV_DIR)/passed: $(ECO_SYNTH_NETLIST) $(ECO_SOURCE_DIR)/design.json
+$(ECO_DIR)/synth_equiv.sha256: FORCE | $(ECO_SYNTH_NETLIST) $(ECO_SOURCE_DIR)/design.json
+	$(call eco_stamp,,$(ECO_SYNTH_NETLIST) $$(python3 scripts/eco_design.py --files $(ECO_SOURCE_DIR)))
+
+$(ECO_SYNTH_EQUIV_DIR)/passed: $(ECO_DIR)/synth_equiv.sha256 | $(ECO_SOURCE_DIR)/design.json
 	rm -rf $(ECO_SYNTH_EQUIV_DIR) && mkdir -p $(ECO_SYNTH_EQUIV_DIR)/ref
 	$(call write_reference,$(TOP),$(ECO_SYNTH_EQUIV_DIR)/ref,,$$(python3 scripts/eco_design.py --files $(ECO_SOURCE_DIR)))
 	($(call prove_equivalence,$(TOP),$(ECO_SYNTH_NETLIST),$(ECO_SYNTH_STAGES),$(ECO_SYNTH_EQUIV_DIR),clk ring_clk,,)) \
