@@ -25,7 +25,25 @@ foreach bterm [$block getBTerms] {
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name ${name}_input -net_name ${name}_buffered
         set loads [$net getITerms]
     }
-    [[lindex $loads 0] getInst] setDoNotTouch 1
+    set buffer [[lindex $loads 0] getInst]
+
+    # An input port that reaches across the top, as the upper copy's scan inputs do from the south edge, gets the
+    # strong buffer, because dont_touch keeps any later repair from sizing it.
+    set reach 0.0
+    lassign [$buffer getLocation] buffer_x buffer_y
+    foreach iterm [[[$buffer getFirstOutput] getNet] getITerms] {
+        if {[$iterm getInst] eq $buffer} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set distance [microns [expr {abs([$box xMin] - $buffer_x) + abs([$box yMin] - $buffer_y)}]]
+        set reach [expr {max($reach, $distance)}]
+    }
+    if {$reach > $long_port_reach} {
+        puts "placement: [$bterm getName] reaches [format %.1f $reach] um, buffer $long_port_buffer"
+        $buffer swapMaster [[ord::get_db] findMaster $long_port_buffer]
+    }
+    $buffer setDoNotTouch 1
 }
 
 repair_design {*}[tool_options repair_design_options]

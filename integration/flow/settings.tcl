@@ -51,6 +51,10 @@ set block_halo 1.08
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
+# input ports whose buffer drives a load farther than this, in um, get the strong buffer
+set long_port_reach 100.0
+set long_port_buffer BUFx12f_ASAP7_75t_SL
+
 # pins
 set pin_pitch 1.08
 set clock_pin_offset 2.7
