@@ -140,10 +140,17 @@ chain  clock         ports           flops   scan_out against scan_in
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database under
-build/hyannis_cup/flow/views. The LEF and the three Liberty files are
-committed under views/ as well, and the sign-off run holds the committed
-files to the ones built again (its check ``rebuilt``).
+The hand-off views are those of release 1.2 with the ring's commit rule
+mended in metal (eco/ring_commit/README.rst). ``make eco-views
+ECO=ring_commit`` builds them from the mended layout under
+build/hyannis_cup/eco/ring_commit/views. The LEF and the three Liberty files
+are committed under eco/ring_commit/views as well, and the sign-off run
+holds the committed files to the ones built again (its check ``rebuilt``).
+The views of the frozen layout, from ``make views``, stand under views/.
+The mended LEF is theirs beyond its generator line, and the mended Liberty
+has their pins and arcs, with ``ring_commit``'s setup constraint 32.3 ps
+longer and its hold constraint 24.8 ps shorter at SS. Every other arc moves
+by less than 2 ps.
 
 ============================  ===============================================
 view                          content
@@ -255,8 +262,10 @@ The 1.2 GHz grade
 
 The 1.2 GHz grade (release 1.4) has release 1.2's ports, pins, outline,
 M9 supply pins and LEF, byte for byte, so it takes release 1.2's slot and
-bumps. Its views are in views/hyannis_cup_1200 and are built by ``make
-grade-views``. Its Liberty has the same pins and arcs as release 1.2's. The
+bumps. Its views with the ring's mend are in eco/ring_commit/views_1200 and
+are built by ``make grade-ring-commit``, those of its frozen layout in
+views/hyannis_cup_1200 by ``make grade-views``. Its Liberty has the same
+pins and arcs as release 1.2's. The
 top runs ``clk`` at 833 ps, the port budgets stay as given above, and the
 neighbouring stages should be balanced to the grade's own mean register
 arrival, which its views give.
@@ -279,9 +288,11 @@ The full-width derivative
 
 ``hyannis_cup_fw`` (release 1.5) carries one copy across a whole 8K picture
 at 60 Hz. It has the base's ports pin for pin and the base's edges, but an
-outline, pin places, M9 supply pins and views of its own, in
-views/hyannis_cup_fw (``make fw-views``). Figures are those of run
-full_width.
+outline, pin places, M9 supply pins and views of its own. Its views with
+the ring's mend are in eco/ring_commit/views_fw (``make fw-ring-commit``),
+those of its frozen layout in views/hyannis_cup_fw (``make fw-views``).
+Figures are those of run full_width, which the mend leaves as they were
+(run ring_commit).
 
 The block is 318.222 um wide and 200.88 um tall (63,924.4 um2, 1.58:1), with
 its origin at the southwest corner, and is placed R0. Signal pins lie on the

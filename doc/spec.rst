@@ -513,9 +513,10 @@ Configuration transfer
 The ring hands a configuration to the core by a four-phase handshake with a
 level request (ring domain) and a level acknowledge (core domain).
 
-1. ``ring_commit`` is accepted only while the request and the synchronized
-   acknowledge are both low. It copies chain bits 172 to 4 into the holding
-   register and raises the request. A commit at any other time is ignored.
+1. ``ring_commit`` is accepted only while ``ring_pending`` reads low and
+   the request and the synchronized acknowledge are both low. It copies
+   chain bits 172 to 4 into the holding register and raises the
+   request. A commit at any other time is ignored.
    A commit and a shift in the same cycle commit the chain as it was before
    the shift.
 2. At the beat that starts a frame (frame rule 1), if the synchronized

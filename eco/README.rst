@@ -91,17 +91,35 @@ Variable               Default                             Meaning
                                                            database, DEF and netlist.
 ``ECO_DIR``            ``build/hyannis_cup/eco/ECO``       Folder of the results.
 ``ECO_RTL_REVISION``   none, the work tree                 Revision of the reference RTL.
+``ECO_REFERENCE``      none, the work tree                 A patched copy whose sources the
+                                                           fix patches, with its stamp in
+                                                           ``ECO_REFERENCE_STAMP``.
+``ECO_PATCHES``        the carried fixes' ``patch.txt``,   Connection changes, applied in
+                       then ``eco/ECO/patch.txt``          order.
+``ECO_CONFIG``         ``signoff/TOP_eco_ECO.toml``        The fix's sign-off configuration.
+``ECO_DESIGN_PERIOD``  none                                ``clk`` period of a speed grade's
+                                                           design description.
+``ECO_BASE_VIEWS``     ``views``                           Committed views of the base.
 =====================  ==================================  ==================================
+
+A fix that is made on the base layers together with an earlier one carries
+it: release 1.3 carries ``ring_commit``, whose patch and source patch come
+first. Its netlist for the equiv check is then the synthesis of its sources
+without the carried fix, with each carried fix's ``netlist.py`` making the
+same change in it, and ``eco-synth-equiv`` proves it against the copy with
+every fix. The ring's mend on the grade and on the derivative runs through
+``make grade-ring-commit`` and ``make fw-ring-commit``, which set these
+variables for their layouts.
 
 Further targets read the fix once ``make eco`` has built it.
 
 ==============================  ================================================
 Target                          Work
 ==============================  ================================================
-``make eco-checks ECO=NAME``    The own clock check and the scan-shift
-                                simulation on the patched layout, and for a fix
-                                of the function ``eco-synth-equiv`` and
-                                ``eco-unit``.
+``make eco-checks ECO=NAME``    Every own check of ``make own-checks`` on the
+                                patched layout with the copy's RTL and benches,
+                                and for a fix of the function
+                                ``eco-synth-equiv`` and ``eco-unit``.
 ``make eco-unit``               The patched copy's model self-test, unit
                                 benches and four-state check.
 ``make eco-synth-equiv``        Proves the synthesis of the patched RTL equal

@@ -23,6 +23,8 @@ File                   Contents
 ``patch.txt``          The connection changes on release 1.2's layout.
 ``patch_1200.txt``     The same change on the 1.2 GHz grade's layout.
 ``patch_fw.txt``       The same change on the full-width derivative's layout.
+``netlist.py``         The same change in a synthesized netlist, for release
+                       1.3's proof.
 ``views/``             LEF and Liberty at slow, typical and fast of release 1.2
                        with the mend (``make eco-views-commit ECO=ring_commit``).
 ``views_1200/``        The same of the grade (``make grade-ring-commit-views-commit``).
@@ -30,7 +32,11 @@ File                   Contents
 =====================  =========================================================
 
 Release 1.3 is made on release 1.2's base layers, so its patch and its
-sources carry this fix ahead of its own (eco/video_range/README.rst).
+sources carry this fix ahead of its own (eco/video_range/README.rst). Its
+netlist for sign-off's equiv check is its own synthesis without the mend,
+with the mend then made in it as the same gate by ``netlist.py``, because a
+fresh synthesis of the mended sources restructures logic that the layout
+keeps. The equivalence checker proves that netlist equal to the mended RTL.
 
 ========================  ==================================  ========================================
 Release                   Build                               Sign-off configuration
@@ -50,8 +56,8 @@ takes the input buffer's output and the inverted output of the
 ``ring_pending`` flop, and drives the gates that the port drove. Its output
 is the mended commit term with every other term unchanged. No flop, chain
 or clock changes. The spare is ``spare_x101y013_and2x2_0`` on release 1.2
-and the grade, and ``spare_x035y079_and2x2_0`` on the derivative, each about
-9 um or less from the gate that it feeds.
+and the grade, and ``spare_x035y079_and2x2_0`` on the derivative, each within
+10 um of the gate that it feeds.
 
 The ring bench of the patched copy presents a single commit at every ring
 edge across the end of a handshake and after a ring reset that met a

@@ -2,7 +2,10 @@ Video-range chroma
 ==================
 
 This fix is release 1.3 of ``hyannis_cup``, made in metal only on the base
-layers of release 1.2. It adds the configuration field ``video_range``, bit
+layers of release 1.2. Its patch and its sources carry the mend of the
+ring's commit rule (eco/ring_commit/README.rst) ahead of its own change.
+
+It adds the configuration field ``video_range``, bit
 173 of a chain that grows to 174 bits. With the field at 0 every output is
 exactly that of release 1.2. With it at 1 the Cb and Cr of every output
 pixel, after the rounding and the clip to 0 to 1023, are clipped again to

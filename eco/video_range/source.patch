@@ -22,10 +22,10 @@ index c5763fb..ced55de 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/doc/integration.rst b/doc/integration.rst
-index f373df7..ac000e7 100644
+index 3572626..a28aebb 100644
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -109,6 +109,19 @@ rises may come at the fifth ``ring_clk`` edge. Where two copies share the
+@@ -110,6 +110,19 @@ rises may come at the fifth ``ring_clk`` edge. Where two copies share the
  ring reset, they may leave it a cycle apart, so the first shift then waits
  one ring cycle more.
  
@@ -45,7 +45,7 @@ index f373df7..ac000e7 100644
  Scan
  ----
  
-@@ -120,7 +133,9 @@ a chain's flops lie in the tree's regions rather than in a stripe of the
+@@ -121,7 +134,9 @@ a chain's flops lie in the tree's regions rather than in a stripe of the
  block. The chains, their order and each flop's polarity are written with the
  layout (``scan_chains.txt``). From release 1.2 the chains also hold the
  120 spare flops (110 on ``clk`` and 10 on ``ring_clk``), which shift like any
@@ -57,7 +57,7 @@ index f373df7..ac000e7 100644
  =====  ============  ==============  ======  ==============================
  chain  clock         ports           flops   scan_out against scan_in
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 316473e..00e93df 100644
+index 05a7d1f..a70dc25 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -49,7 +49,8 @@ from an input port to an output port.
@@ -93,7 +93,7 @@ index 316473e..00e93df 100644
  a core reset and when the core takes a new configuration. They reach the
  ring domain through a two-stage synchronizer, so a bit shows in the chain
 diff --git a/doc/spec.rst b/doc/spec.rst
-index b9e41cd..9ac2b8c 100644
+index d2c1a8b..175b083 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -4,7 +4,8 @@ Hyannis-CUP specification
@@ -136,7 +136,7 @@ index b9e41cd..9ac2b8c 100644
  =====  ==================  ========================================================
  
  Cycles are counted from the cycle in which beat n is accepted at ``vin_*``
-@@ -488,17 +503,17 @@ A read in the cycle of a shift returns the contents before the shift.
+@@ -493,17 +508,17 @@ A read in the cycle of a shift returns the contents before the shift.
  Configuration
  -------------
  
@@ -158,16 +158,16 @@ index b9e41cd..9ac2b8c 100644
  ``ring_shift`` is low, bits 3 to 0 load the synchronized status each cycle,
  so the first four bits shifted out are the status.
  
-@@ -509,7 +524,7 @@ The ring hands a configuration to the core by a four-phase handshake with a
- level request (ring domain) and a level acknowledge (core domain).
+@@ -515,7 +530,7 @@ level request (ring domain) and a level acknowledge (core domain).
  
- 1. ``ring_commit`` is accepted only while the request and the synchronized
--   acknowledge are both low. It copies chain bits 172 to 4 into the holding
-+   acknowledge are both low. It copies chain bits 173 to 4 into the holding
-    register and raises the request. A commit at any other time is ignored.
+ 1. ``ring_commit`` is accepted only while ``ring_pending`` reads low and
+    the request and the synchronized acknowledge are both low. It copies
+-   chain bits 172 to 4 into the holding register and raises the
++   chain bits 173 to 4 into the holding register and raises the
+    request. A commit at any other time is ignored.
     A commit and a shift in the same cycle commit the chain as it was before
     the shift.
-@@ -536,6 +551,14 @@ that marker reaches it. Each register therefore changes once a frame, every
+@@ -542,6 +557,14 @@ that marker reaches it. Each register therefore changes once a frame, every
  unit of a frame loads the same configuration, and the last rows of a frame
  keep that frame's settings while the next frame enters.
  
