@@ -78,6 +78,40 @@ hyannis_cup_1200,setup_slack_ns,0.034153
 hyannis_cup_1200,synth_cells,38015
 hyannis_cup_1200,timed_endpoints,41798
 hyannis_cup_1200,wire_length_um,326563
+hyannis_cup_1200_eco_ring_commit,bench_cycles,21582
+hyannis_cup_1200_eco_ring_commit,bench_first_output_ns,2321
+hyannis_cup_1200_eco_ring_commit,bench_last_output_ns,15984
+hyannis_cup_1200_eco_ring_commit,bench_pixels_per_kcycle,2000
+hyannis_cup_1200_eco_ring_commit,cell_area_um2,6954.54
+hyannis_cup_1200_eco_ring_commit,core_area_um2,35395.8
+hyannis_cup_1200_eco_ring_commit,die_area_um2,37084.3
+hyannis_cup_1200_eco_ring_commit,excepted_endpoints,992
+hyannis_cup_1200_eco_ring_commit,exceptions,18
+hyannis_cup_1200_eco_ring_commit,hold_slack_ns,0.008753
+hyannis_cup_1200_eco_ring_commit,max_delays_ns,15.833
+hyannis_cup_1200_eco_ring_commit,period_ns,0.833
+hyannis_cup_1200_eco_ring_commit,power_mw,69.6976
+hyannis_cup_1200_eco_ring_commit,setup_slack_ns,0.034153
+hyannis_cup_1200_eco_ring_commit,synth_cells,38033
+hyannis_cup_1200_eco_ring_commit,timed_endpoints,41798
+hyannis_cup_1200_eco_ring_commit,wire_length_um,326617
+hyannis_cup_eco_ring_commit,bench_cycles,21328
+hyannis_cup_eco_ring_commit,bench_first_output_ns,2351
+hyannis_cup_eco_ring_commit,bench_last_output_ns,16899
+hyannis_cup_eco_ring_commit,bench_pixels_per_kcycle,2000
+hyannis_cup_eco_ring_commit,cell_area_um2,6989.93
+hyannis_cup_eco_ring_commit,core_area_um2,35395.8
+hyannis_cup_eco_ring_commit,die_area_um2,37084.3
+hyannis_cup_eco_ring_commit,excepted_endpoints,992
+hyannis_cup_eco_ring_commit,exceptions,18
+hyannis_cup_eco_ring_commit,hold_slack_ns,0.009029
+hyannis_cup_eco_ring_commit,max_delays_ns,15.888
+hyannis_cup_eco_ring_commit,period_ns,0.888
+hyannis_cup_eco_ring_commit,power_mw,66.3796
+hyannis_cup_eco_ring_commit,setup_slack_ns,0.037326
+hyannis_cup_eco_ring_commit,synth_cells,37854
+hyannis_cup_eco_ring_commit,timed_endpoints,41844
+hyannis_cup_eco_ring_commit,wire_length_um,326895
 hyannis_cup_eco_trial,bench_cycles,21328
 hyannis_cup_eco_trial,bench_first_output_ns,2351
 hyannis_cup_eco_trial,bench_last_output_ns,16899
@@ -104,14 +138,14 @@ hyannis_cup_eco_video_range,core_area_um2,35395.8
 hyannis_cup_eco_video_range,die_area_um2,37084.3
 hyannis_cup_eco_video_range,excepted_endpoints,996
 hyannis_cup_eco_video_range,exceptions,18
-hyannis_cup_eco_video_range,hold_slack_ns,0.009
+hyannis_cup_eco_video_range,hold_slack_ns,0.009139
 hyannis_cup_eco_video_range,max_delays_ns,15.888
 hyannis_cup_eco_video_range,period_ns,0.888
-hyannis_cup_eco_video_range,power_mw,66.3788
+hyannis_cup_eco_video_range,power_mw,66.3801
 hyannis_cup_eco_video_range,setup_slack_ns,0.037327
-hyannis_cup_eco_video_range,synth_cells,37901
+hyannis_cup_eco_video_range,synth_cells,37902
 hyannis_cup_eco_video_range,timed_endpoints,41854
-hyannis_cup_eco_video_range,wire_length_um,328665
+hyannis_cup_eco_video_range,wire_length_um,328688
 hyannis_cup_fw,bench_cycles,78198
 hyannis_cup_fw,bench_first_output_ns,9190
 hyannis_cup_fw,bench_last_output_ns,67385
@@ -129,3 +163,20 @@ hyannis_cup_fw,setup_slack_ns,0.032199
 hyannis_cup_fw,synth_cells,47048
 hyannis_cup_fw,timed_endpoints,55168
 hyannis_cup_fw,wire_length_um,568086
+hyannis_cup_fw_eco_ring_commit,bench_cycles,78198
+hyannis_cup_fw_eco_ring_commit,bench_first_output_ns,9190
+hyannis_cup_fw_eco_ring_commit,bench_last_output_ns,67385
+hyannis_cup_fw_eco_ring_commit,bench_pixels_per_kcycle,2000
+hyannis_cup_fw_eco_ring_commit,cell_area_um2,8794.2
+hyannis_cup_fw_eco_ring_commit,core_area_um2,61700.6
+hyannis_cup_fw_eco_ring_commit,die_area_um2,63924.4
+hyannis_cup_fw_eco_ring_commit,excepted_endpoints,1012
+hyannis_cup_fw_eco_ring_commit,exceptions,18
+hyannis_cup_fw_eco_ring_commit,hold_slack_ns,0.009139
+hyannis_cup_fw_eco_ring_commit,max_delays_ns,15.888
+hyannis_cup_fw_eco_ring_commit,period_ns,0.888
+hyannis_cup_fw_eco_ring_commit,power_mw,117.331
+hyannis_cup_fw_eco_ring_commit,setup_slack_ns,0.032199
+hyannis_cup_fw_eco_ring_commit,synth_cells,47114
+hyannis_cup_fw_eco_ring_commit,timed_endpoints,55168
+hyannis_cup_fw_eco_ring_commit,wire_length_um,568092
