@@ -3,47 +3,47 @@ cup_fw_trial,bench_cycles,78209
 cup_fw_trial,bench_first_output_ns,9192
 cup_fw_trial,bench_last_output_ns,67387
 cup_fw_trial,bench_pixels_per_kcycle,2000
-cup_fw_trial,cell_area_um2,153.644
+cup_fw_trial,cell_area_um2,153.979
 cup_fw_trial,core_area_um2,80409.2
 cup_fw_trial,die_area_um2,82950.3
 cup_fw_trial,excepted_endpoints,16
 cup_fw_trial,exceptions,10
-cup_fw_trial,hold_slack_ns,0.006597
+cup_fw_trial,hold_slack_ns,0.005674
 cup_fw_trial,max_delays_ns,15.888
 cup_fw_trial,period_ns,0.888
-cup_fw_trial,power_mw,118.142
-cup_fw_trial,setup_slack_ns,0.102421
+cup_fw_trial,power_mw,118.147
+cup_fw_trial,setup_slack_ns,0.124558
 cup_fw_trial,synth_cells,678
 cup_fw_trial,timed_endpoints,1152
-cup_fw_trial,wire_length_um,8927.15
+cup_fw_trial,wire_length_um,8742.49
 cup_pair,bench_cycles,21317
-cup_pair,cell_area_um2,311.779
+cup_pair,cell_area_um2,310.117
 cup_pair,core_area_um2,99115.8
 cup_pair,die_area_um2,101868
 cup_pair,excepted_endpoints,32
 cup_pair,exceptions,10
-cup_pair,hold_slack_ns,0.006854
+cup_pair,hold_slack_ns,0.004503
 cup_pair,max_delays_ns,15.888
 cup_pair,period_ns,0.888
-cup_pair,power_mw,134.229
-cup_pair,setup_slack_ns,0.052664
+cup_pair,power_mw,134.211
+cup_pair,setup_slack_ns,0.044194
 cup_pair,synth_cells,1360
 cup_pair,timed_endpoints,2298
-cup_pair,wire_length_um,20242.3
+cup_pair,wire_length_um,20613.8
 cup_pair_1200,bench_cycles,21571
-cup_pair_1200,cell_area_um2,324.536
+cup_pair_1200,cell_area_um2,324.026
 cup_pair_1200,core_area_um2,99115.8
 cup_pair_1200,die_area_um2,101868
 cup_pair_1200,excepted_endpoints,32
 cup_pair_1200,exceptions,10
-cup_pair_1200,hold_slack_ns,0.00525
+cup_pair_1200,hold_slack_ns,0.007425
 cup_pair_1200,max_delays_ns,15.833
 cup_pair_1200,period_ns,0.833
-cup_pair_1200,power_mw,140.933
-cup_pair_1200,setup_slack_ns,0.035465
+cup_pair_1200,power_mw,140.973
+cup_pair_1200,setup_slack_ns,0.062773
 cup_pair_1200,synth_cells,1361
 cup_pair_1200,timed_endpoints,2298
-cup_pair_1200,wire_length_um,21306.4
+cup_pair_1200,wire_length_um,20378.8
 hyannis_cup,bench_cycles,21328
 hyannis_cup,bench_first_output_ns,2351
 hyannis_cup,bench_last_output_ns,16899
