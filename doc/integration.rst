@@ -193,7 +193,8 @@ What the trial showed:
 * The Liberty views time the boundary paths as the flat netlists do: the
   slack of every path between a slice and a copy agrees within 2.1 ps of
   setup at SS and 1.9 ps of hold at FF on release 1.1's views, and within
-  1.9 and 1.2 ps on release 1.2's (flat timing with each copy's final
+  1.9 and 1.2 ps on release 1.2's, and within 1.9 and 1.0 ps on release
+  1.2's views with the ring's mend (flat timing with each copy's final
   netlist and parasitics, one corner a session). An earlier reading of up to
   8.3 ps came from the flat timing itself, which had loaded both corners in
   one session, so the fast corner took the slow libraries' pin
@@ -201,12 +202,14 @@ What the trial showed:
 * The insertion delay in the views is a range. With the slices balanced to
   its middle, they were clocked 4.4 to 9.1 ps after the block's reference
   register at SS and 2.2 to 9.5 ps before it at FF on release 1.1's views,
-  and 7.5 to 17.8 ps before it at SS and 12.4 to 19.4 ps before it at FF on
-  release 1.2's. A chip should balance
+  7.5 to 17.8 ps before it at SS and 12.4 to 19.4 ps before it at FF on
+  release 1.2's, and 1.2 to 7.0 ps after it at SS and 5.1 to 7.5 ps before
+  it at FF on the mended views. A chip should balance
   its neighbouring stages to the block's mean register arrival given above.
-* With each copy counted at its own run's 66.38 mW, the trial draws
-  134.23 mW, and its drop is 1.88% on VDD and 1.77% on VSS, worst in the
-  east margin. Its drop analysis takes each copy's current at the nodes of
+* With each copy counted at its own run's 66.38 mW, the trial on the
+  mended views draws 134.21 mW, and its drop is 1.82% on VDD and 1.72% on
+  VSS, worst at the top's own cells (a clock buffer in the west margin and
+  a register of the east slice). Its drop analysis takes each copy's current at the nodes of
   the copy's M9 pin shapes (the middle and the ends of each pin), not
   through the block's own grid, so the drop inside a copy is the block's
   own figure above.
@@ -274,14 +277,14 @@ From the grade's extracted layout, the SRAM clock pins come 230.5 to 245.8
 ps after the ``clk`` pin at SS and the registers 250.7 to 307.6 ps, and
 every SRAM leads its earliest driving register by at least 27.6 ps at FF.
 
-The trial was repeated on the grade's views as ``cup_pair_1200``, with the
-top's clock at 833 ps (``make pair-1200-final pair-1200-flat``). Flat
-timing of the two copies with their final netlists and parasitics passes
-in both modes: setup +28.3 ps at SS and hold +6.0 ps at FF in ``func``,
-and +2,272.4 and +6.3 ps in ``shift``. The slack of every path between a
-slice and a copy agrees with the Liberty views within 2.0 ps. The slices
-are clocked 17.6 to 24.3 ps after the copies' reference register at SS and
-0.4 ps before to 6.0 ps after it at FF.
+The trial was repeated on the mended grade's views as ``cup_pair_1200``,
+with the top's clock at 833 ps (``make pair-1200-final pair-1200-flat``).
+Flat timing of the two copies with their final netlists and parasitics
+passes in both modes: setup +28.3 ps at SS and hold +9.1 ps at FF in
+``func``, and +2,268.9 and +9.6 ps in ``shift``. The slack of every path
+between a slice and a copy agrees with the Liberty views within 2.6 ps. The
+slices are clocked 2.4 to 20.7 ps after the copies' reference register at
+SS and 10.1 ps before to 5.1 ps after it at FF.
 
 The full-width derivative
 -------------------------

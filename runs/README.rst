@@ -48,6 +48,14 @@ grade_branch_reach  38,015  GDS         +28.2     0        +9.1        1        
                                         (+34.2)            (+8.8)
 full_width          47,048  GDS         +26.0     0        +9.6        0         0 (0)      34,141
                                         (+32.2)            (+9.1)
+ring_commit         37,854  ECO         +29.4     0        +8.4        none      0 (0)      19,677
+                                        (+37.3)            (+9.0)
+ring_commit_vr      37,902  ECO         +29.4     0        +8.4        none      0 (0)      19,677
+                                        (+37.3)            (+9.1)
+ring_commit_1200    38,033  ECO         +28.2     0        +9.1        none      0 (0)      19,641
+                                        (+34.2)            (+8.8)
+ring_commit_fw      47,114  ECO         +26.1     0        +9.6        none      0 (0)      34,141
+                                        (+32.2)            (+9.1)
 ==================  ======  ==========  ========  =======  ==========  ========  =========  ========
 
 The three grade runs are the 1.2 GHz grade of release 1.2's design with
@@ -57,7 +65,11 @@ the own SRAM lead check, grade_leaf_slew the lead check, and
 grade_branch_reach is the layout of release 1.4. full_width is the layout of
 release 1.5, the full-width derivative with sixteen SRAMs in an outline of
 its own (runs/full_width.rst); its first layout, which missed one SRAM lead,
-was not kept.
+was not kept. The four ring_commit rows are the ring's commit rule mended in
+metal on the layouts of spare_cells, video_range, grade_branch_reach and
+full_width (runs/ring_commit.rst), each the layout of its release now; their
+cell counts are those of the netlist that sign-off's equiv check compares
+with.
 
 The trial placements before any of these runs (trial_n8 and trial_n12) are
 in their own record: +43.5 and +48.9 ps of setup slack at placement with
@@ -116,7 +128,8 @@ read-port and clock reports of hold_recovery hold the two reports that the
 requirements ask for (those of sram_branches, joined_leaves and
 packed_arrays are kept beside them). Spare cells covers spare_cells with the power and area of releases 1.1 and
 1.2, and its reports are beside it. ECO trial covers eco_trial, and Video-range fix covers video_range. Integration
-trial on the views covers the trial level ``cup_pair``.
+trial on the views covers the trial level ``cup_pair``. Ring commit rule covers the
+four ring_commit rows and the sign-off runs of every release and trial on them.
 
 .. image:: final_layout.png
    :alt: routed spare_cells layout, macros along the north edge
