@@ -224,7 +224,8 @@ copy's cells and supply shapes moved to its place, and
 integration/scripts/flat_power_grid.tcl runs the static analysis). Every
 cell takes its power from the last sign-off runs of the trial and of the
 block, the SRAMs their estimates of 3.0 and 0.6 mW on top, so the layout
-carries the trial's 134.23 mW. M1 to M7 and the vias take the platform's
+carries the trial's 134.21 mW (the trial on the mended views, run
+ring_commit). M1 to M7 and the vias take the platform's
 RC settings at minimum width, and M8 and M9, which those leave out, the
 extraction rules' (0.338 and 0.356 ohm per square). ``make
 pair-flat-ir-block`` runs the same analysis on the block alone at its own
@@ -236,7 +237,7 @@ worst static drop                      VDD              VSS
 block alone, sign-off                  1.75%            1.57%
 block alone, own analysis              1.62%            1.46%
 block alone, M8 and M9 at 0.401        1.753%           1.574%
-trial, sign-off (one level)            1.88%            1.77%
+trial, sign-off (one level)            1.82%            1.72%
 trial flat, both levels                1.465%           1.440%
 trial flat, M8 and M9 at 0.401         1.579%           1.549%
 =====================================  ===============  ===============
@@ -245,7 +246,11 @@ With M8 and M9 at M7's 0.401 ohm per square, the own analysis of the block
 gives the sign-off figures to within 0.01 mV, so the two analyses differ
 only in those two layers. From the bumps down to a cell inside a copy, the
 drop is at most 1.58% on either rail, worst at bank 0's narrow SRAM of the
-north copy, and the top's own cells see at most 1.13% in the margins.
+north copy, and the top's own cells see at most 0.99% in the margins. The
+rows of the block alone and those with M8 and M9 at 0.401 ohm per square
+were analysed on the trial before the mend, whose copies and their powers
+the mend leaves as they were; the flat run of both levels was repeated on
+the mended trial and gave the same 1.465% and 1.440%.
 Both levels together therefore drop less than either one-level analysis
 gives, because in the flat layout each copy's current spreads through its
 own grid to every bump above it rather than entering at the nodes of its

@@ -192,6 +192,21 @@ on the 'tool:' rows of signoff/pending. Equivalence of each mended layout
 with its netlist and of that netlist with the mended RTL (the equivalence
 checker, EQUIVALENT on all four) stands in.
 
+With the release bars (``--release``), on the layouts, RTL, constraints and
+configurations of commit e1f6a4c, release 1.2 and the derivative end
+SIGNOFF PASS with 31 checks passed each, the record check comparing every
+figure with the rows that the runs with ``--record`` wrote. Release 1.3 and
+the grade end SIGNOFF FAIL with 30 checks passed each and the rtl check
+failing on its open 'tool:' row alone, as the release bars allow no open
+row:
+
+::
+
+    SIGNOFF PASS hyannis_cup_eco_ring_commit: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS hyannis_cup_fw_eco_ring_commit: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF FAIL hyannis_cup_eco_video_range (not signed off): 30 passed; failed: rtl; not applicable: antenna, levels, faults
+    SIGNOFF FAIL hyannis_cup_1200_eco_ring_commit (not signed off): 30 passed; failed: rtl; not applicable: antenna, levels, faults
+
 Every own check passes on the four mended layouts (``make eco-checks
 ECO=ring_commit``, ``make eco-checks ECO=video_range``, ``make
 grade-ring-commit``, ``make fw-ring-commit``): scan shift through every
@@ -238,5 +253,7 @@ with each copy's final netlist and parasitics passes in both modes on every
 trial, the Liberty views within 1.9 ps of it at every boundary of
 ``cup_pair``, 2.6 ps of ``cup_pair_1200`` and 4.6 ps of ``cup_fw_trial``.
 The project's drop analysis of both levels at once (``make pair-flat-ir``)
-was not run again on the new trial layout, so its figures in the
-integration notes are those of the trial before the mend.
+on the new ``cup_pair`` layout gives 1.465% on VDD and 1.440% on VSS at bank
+0's narrow SRAM of the north copy, as before the mend, and at most 0.99% at
+the top's own cells (1.13% before). Its variants with the block alone and
+with M8 and M9 at 0.401 ohm per square were not run again.
