@@ -247,6 +247,10 @@ trial              verdict with ``--record``       setup SS, hold FF    power, T
 ``cup_fw_trial``   SIGNOFF PASS, 28 passed         +124.6 ps, +5.7 ps   118.15 mW            1.10%, 2.08%
 =================  ==============================  ===================  ===================  ==============
 
+With ``--release`` ``cup_pair`` and ``cup_fw_trial`` end SIGNOFF PASS with 29
+checks passed each, and ``cup_pair_1200`` SIGNOFF FAIL with 29 passed and
+its levels check failing alone, because the grade's run does not pass.
+
 Before the mend the same trials gave +52.7 and +6.9 ps (134.23 mW), +35.5
 and +5.3 ps (140.93 mW) and +102.4 and +6.6 ps (118.14 mW). Flat timing
 with each copy's final netlist and parasitics passes in both modes on every
