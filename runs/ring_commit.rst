@@ -261,3 +261,15 @@ on the new ``cup_pair`` layout gives 1.465% on VDD and 1.440% on VSS at bank
 0's narrow SRAM of the north copy, as before the mend, and at most 0.99% at
 the top's own cells (1.13% before). Its variants with the block alone and
 with M8 and M9 at 0.401 ohm per square were not run again.
+
+Rebuild
+-------
+
+A fresh clone of commit 8cc7937, in an empty build folder, ran ``make
+final``, ``make eco ECO=ring_commit``, ``make eco ECO=video_range``, ``make
+grade grade-ring-commit`` and ``make fw fw-ring-commit``. It wrote the
+frozen final DEFs (``337e1ac0...``, ``5e9bfad6...``, ``ce59a4b4...``) and
+the mended ones (``044172b6...``, ``194b71af...``, ``972aa574...``,
+``519e05ca...``) byte for byte, the grade's and the derivative's mended LEF
+and Liberty equal the committed ones, and every own check passed on those
+two layouts again. The sign-off runs were not repeated in that clone.
